@@ -1,0 +1,178 @@
+Macquarie-DPD interface
+=======================
+
+The adapter has three interfaces besides clocks, resets and scan: two capture
+ports towards the capture mux on the west edge, the coefficient port towards
+the forward actuator on the east edge, and the register ring on the north
+edge. The arithmetic behind them is in the Macquarie-DPD adapter
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.175 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``cap0_tdata``, ``cap1_tdata``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - capture beats of band 0 and band 1
+   * - ``cap0_tvalid``, ``cap1_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - beat valid; the capture mux raises both together
+   * - ``cap0_tready``, ``cap1_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - beat accepted when valid and ready are high
+   * - ``coef_data``
+     - out
+     - 72
+     - ``clk``
+     - east
+     - coefficient beat
+   * - ``coef_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - beat valid, held until ``coef_ready``
+   * - ``coef_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the actuator takes the beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``ring_clk``
+     - north
+     - frame bytes from the previous node or the host
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``ring_clk``
+     - north
+     - frame bytes to the next node or the host
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17
+     - bit 16 on ``ring_clk``, others ``clk``
+     - south
+     - scan chains
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the ring node, in the ring clock
+domain. Unused bits read as zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ADDR
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4450_41xx
+     - 31:8 block identifier 0x445041; 7:0 ``LANES``
+   * - 0x01
+     - ``CTRL``
+     - read, write
+     - 0
+     - bit 0 ``RUN``; bit 1 ``INIT`` (command, reads 0)
+   * - 0x02
+     - ``LAMBDA``
+     - read, write
+     - 32735 (0.999)
+     - 15:0 forgetting factor, unsigned Q1.15, clipped to 32113 .. 32768
+   * - 0x03
+     - ``THRESHOLD_SET``
+     - read, write
+     - 0
+     - 2:0 threshold set used by both bands
+   * - 0x04
+     - ``THROTTLE``
+     - read, write
+     - 0
+     - 15:0 least update interval in core cycles, 0 for none
+   * - 0x05
+     - ``FLOOR``
+     - read, write
+     - 1
+     - 15:0 block power floor, compared with ``E >> 16``
+   * - 0x06
+     - ``STATUS``
+     - read
+     -
+     - bit 0 core in reset; bit 1 running; bit 2 band 0 silent; bit 3 band 1
+       silent; bit 4 band 0 at ceiling; bit 5 band 1 at ceiling; bit 6 init
+       walk busy; bit 7 control values pending in the core
+   * - 0x07
+     - ``UPDATES``
+     - read
+     -
+     - 31:0 count of updates run since the core reset (skipped ones excluded)
+   * - 0x08
+     - ``APPLIED``
+     - read
+     -
+     - 31:0 value of ``UPDATES`` at the first update that used the last
+       control values received
+   * - 0x80 .. 0xFF
+     - ``THRESHOLD``
+     - write
+     -
+     - bit 6 of ADDR is the band, bits 5:3 the set, bits 2:0 the word; data
+       bits 27:0 are the threshold word
+
+A read of ``THRESHOLD`` or of an unlisted address, and a write to a read-only
+address, is answered with ``KIND`` 3 (refused). Status values are copied from
+the core continuously and can be a few ring cycles old.

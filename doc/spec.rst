@@ -1,0 +1,713 @@
+Macquarie-DPD adapter specification
+====================================
+
+Macquarie-DPD trains the predistorter of one transmit chain. It captures
+aligned blocks of PA input and observed PA output for two bands, forms a
+24-term decomposed vector-rotation basis from the observed output, and runs
+an exponentially weighted recursive least-squares (RLS) update for each band
+in turn. After every update the band's 24 coefficients leave on the
+coefficient port towards the forward actuator. Control values arrive over a
+daisy-chained register ring on its own clock.
+
+The block is one flat level, ``dpd_adapter``, on ASAP7. The core clock
+``clk`` runs at 1.175 GHz (851 ps) and the ring clock ``ring_clk`` at
+100 MHz. ``LANES`` (1 to 6) sets the number of update lanes and is the only
+sizing parameter. The chosen value is 4.
+
+This document is the reference for the RTL, the bit-exact model and the
+testbench. Port and register tables that a user needs are in the interface
+notes (Macquarie-DPD interface); this document gives the arithmetic, the
+schedule and the structure behind them.
+
+Number formats
+--------------
+
+Every signal is two's complement unless it is called unsigned. ``Qm.f`` has
+``m`` integer bits including the sign (or no sign bit when unsigned) and
+``f`` fractional bits. A complex value has its real and imaginary parts in
+the same format.
+
+Two operations are used at every narrowing:
+
+``rne(x, s)``
+    ``x / 2**s`` rounded to the nearest integer, ties to the even integer.
+    For ``s = 0`` it is ``x``. It is odd-symmetric: ``rne(-x, s) = -rne(x, s)``.
+
+``sat(x, n)``
+    ``x`` clipped to ``[-(2**(n-1) - 1), 2**(n-1) - 1]``. The most negative
+    code is never produced, so saturation is symmetric. ``usat(x, n)`` clips an
+    unsigned value to ``[0, 2**n - 1]``.
+
+Sums of products are exact: accumulators are wide enough that no partial sum
+overflows, so the order of accumulation does not change a result.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Signal
+     - Format
+     - Bits
+     - Notes
+   * - Input samples ``x``, ``y``
+     - Q1.15
+     - 16 + 16
+     - PA input ``x`` and observed output ``y``, I and Q
+   * - Magnitude ``a``
+     - unsigned Q1.16
+     - 17
+     - from the vectoring CORDIC
+   * - Phasor ``c``
+     - Q2.16
+     - 18 + 18
+     - from the rotation CORDIC, near unit magnitude
+   * - Threshold ``beta``
+     - unsigned Q1.16
+     - 17
+     - bits 16:0 of a threshold word
+   * - Basis term ``phi``
+     - Q2.16
+     - 18 + 18
+     -
+   * - Matrix entry ``P``
+     - Q4.20
+     - 24 + 24
+     - bank word bits 23:0 real, 47:24 imaginary, 63:48 never written
+   * - ``pi``
+     - Q4.20
+     - 24 + 24
+     -
+   * - ``p``
+     - Q4.14
+     - 18 + 18
+     - ``pi`` narrowed for step 5
+   * - ``alpha``
+     - unsigned, LSB 2^-20
+     - 31
+     - clamped at zero
+   * - ``den``
+     - unsigned, LSB 2^-20
+     - 32
+     - ``lambda + alpha``
+   * - ``r``
+     - unsigned Q1.17
+     - 18
+     - ``1 / den``
+   * - ``g``
+     - Q4.20
+     - 24 + 24
+     -
+   * - ``e``
+     - Q2.16
+     - 18 + 18
+     -
+   * - ``w``
+     - Q8.24
+     - 32 + 32
+     - leaves on the coefficient port
+   * - ``w_hi``
+     - Q8.16
+     - 24 + 24
+     - ``w`` narrowed for step 2
+   * - Forgetting factor ``lambda``
+     - unsigned Q1.15
+     - 16
+     - register ``LAMBDA``, 0.98 to 1.0
+   * - ``inv_lambda``
+     - unsigned Q1.17
+     - 18
+     - ``1 / lambda``, formed in the ring node
+
+Capture
+-------
+
+Each capture port is AXI4-Stream, 128 bits wide. A beat holds two samples of
+one band, earlier sample first:
+
+.. list-table:: Capture beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0, 31:16
+     - sample 2k, PA input ``x`` I and Q
+   * - 47:32, 63:48
+     - sample 2k, observed output ``y`` I and Q
+   * - 79:64, 95:80
+     - sample 2k+1, ``x`` I and Q
+   * - 111:96, 127:112
+     - sample 2k+1, ``y`` I and Q
+
+Beats move on both ports together. The capture mux raises both ``tvalid``
+signals in the same cycle. The block has one internal ready; ``cap0_tready``
+is that ready and ``cap1_tvalid``, and ``cap1_tready`` is that ready and
+``cap0_tvalid``. A beat therefore transfers on both ports in the same cycle or
+on neither, so sample n of band 0 and sample n of band 1 always stay paired,
+across stalls and resets.
+
+Each capture SRAM (256 words of 128 bits) holds two halves of 128 beats.
+Address bit 7 selects the half. A half is one block of 256 samples per band.
+Capture fills the halves alternately, starting with half 0 after reset. A
+half is full after its 128th beat and stays full until training has finished
+with it. The ready is low when the half to be written is full, in reset, and in
+every cycle in which the basis generator reads the capture SRAMs. A read
+always wins the single port, so capture never delays training.
+
+While a half is written, the capture unit of each band sums
+``E = sum(yI**2 + yQ**2)`` over its 256 samples exactly (40 bits). The band is
+silent for that block when ``E >> 16`` is below the ``FLOOR`` register.
+
+Basis
+-----
+
+For each sample the basis generator reads one beat of both capture SRAMs and
+runs both bands' observed samples through two CORDICs.
+
+Vectoring CORDIC, 14 iterations, 20-bit data path:
+
+#. ``X = yI * 4``, ``Y = yQ * 4``, ``z = 0`` (angles in units of 2pi / 2**16,
+   16 bits, modulo 2**16).
+#. If ``X < 0``: ``X = -X``, ``Y = -Y``, ``z = 2**15``.
+#. For ``i = 0 .. 13``: if ``Y >= 0`` then ``X, Y, z = X + (Y >>> i), Y - (X >>> i),
+   z + A[i]``, else ``X, Y, z = X - (Y >>> i), Y + (X >>> i), z - A[i]``.
+   ``>>>`` is an arithmetic shift (floor). ``A[i] = round(atan(2**-i) * 2**16 / (2 pi))``.
+#. ``a = usat(rne(X * KINV, 17), 17)`` with ``KINV = round(2**16 / K)`` and
+   ``K = prod(sqrt(1 + 2**(-2 i)), i = 0 .. 13)``. ``theta = z``.
+
+Rotation CORDIC, 14 iterations, 20-bit data path, on ``theta`` read as a
+signed 16-bit angle ``t``:
+
+#. If ``t >= 2**14``: ``X = -C``, ``t = t - 2**15``. If ``t < -2**14``:
+   ``X = -C``, ``t = t + 2**15``. Otherwise ``X = C``. ``Y = 0`` and
+   ``C = round(2**18 / K)``.
+#. For ``i = 0 .. 13``: if ``t >= 0`` then ``X, Y, t = X - (Y >>> i), Y + (X >>> i),
+   t - A[i]``, else ``X, Y, t = X + (Y >>> i), Y - (X >>> i), t + A[i]``.
+#. ``c = (sat(rne(X, 2), 18), sat(rne(Y, 2), 18))``.
+
+A zero sample gives ``a = 0`` and the phasor of angle 0.
+
+The basis vector of band b at sample n has 24 terms, eight for each tap
+``m = 0, 1, 2``, in the order ``t = 8 m + j``:
+
+.. list-table:: Basis terms
+   :header-rows: 1
+
+   * - j
+     - Term
+     - Arithmetic
+   * - 0
+     - linear
+     - ``y_b(n - m) * 2`` (Q1.15 to Q2.16)
+   * - 1 .. 6
+     - envelope slice k = j
+     - ``s = max(a_b(n - m) - beta_k, 0)``, term ``sat(rne(s * c_b(n), 16), 18)`` per part
+   * - 7
+     - cross-band envelope
+     - ``sat(rne(a_o(n - m) * c_b(n), 16), 18)`` per part, ``o`` the other band
+
+``beta_1 .. beta_6`` are words 0 to 5 of the selected threshold set of band
+b. The cross-band terms (t = 7, 15, 23) are zero while the other band is
+silent. The desired value is ``d = x_b(n)``.
+
+Each half is its own block. Samples 0 and 1 of a block only fill the tap
+history, so a block gives updates for n = 2 .. 255, 254 per band. History never
+crosses from one block into the next.
+
+Threshold store
+---------------
+
+Each band has a 64 x 28 SRAM: eight sets of eight words, word address
+``set * 8 + word``. A threshold word holds ``beta`` in bits 16:0; bits 27:17
+are written as given and ignored. Words 6 and 7 of a set are not read. The
+ring writes words one at a time. A ring write waits one cycle behind a basis
+read of the same SRAM. The SRAMs are not initialized, so software writes
+every set that it selects before starting.
+
+Update
+------
+
+Updates alternate bands: (band 0, n), (band 1, n), (band 0, n + 1) and so on.
+For band b with basis vector ``phi``, desired value ``d``, coefficients ``w``
+and matrix ``P`` (24 x 24, Hermitian):
+
+.. list-table:: Update steps
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Arithmetic
+   * - 1
+     - ``pi = P phi``
+     - ``pi_i = sat(rne(sum_j P_ij phi_j, 16), 24)``
+   * - 2
+     - ``e = d - w^H phi``
+     - ``w_hi_j = sat(rne(w_j, 8), 24)``, see below
+   * - 3
+     - ``alpha = phi^H pi``, ``r = 1 / (lambda + alpha)``
+     - see below
+   * - 4
+     - ``g = r pi``
+     - ``g_i = sat(rne(r * pi_i, 17), 24)``
+   * - 5
+     - ``P = (P - r p p^H) / lambda``
+     - ``p_i = sat(rne(pi_i, 6), 18)``, see below
+   * - 6
+     - ``w = w + g conj(e)``
+     - ``w_i = sat(w_i + rne(g_i * conj(e), 12), 32)``
+
+Step 2 in full: ``yhat = rne(sum_j conj(w_hi_j) * phi_j, 16)`` (LSB 2^-16) and
+``e = sat(2 * d - yhat, 18)``, where ``2 * d`` takes ``d`` from Q1.15 to Q2.16.
+Step 2 uses ``w`` as it was before this update's step 6.
+
+Step 3 in full: ``alpha = max(0, rne(Re(sum_i conj(phi_i) * pi_i), 16))`` with
+LSB 2^-20, and ``den = lambda_eff * 32 + alpha`` (``lambda_eff`` in Q1.15 units,
+so ``* 32`` brings it to LSB 2^-20). The reciprocal:
+
+#. ``k`` is the index of the most significant one of ``den`` (19 to 31).
+#. ``m24 = (den << (31 - k)) >> 8`` (24 bits, ``m = m24 / 2**23`` in [1, 2)).
+#. Seed: ``y0 = SEED[(m24 >> 17) & 63]`` with
+   ``SEED[i] = round(2**17 / (1 + (i + 0.5) / 64))``.
+#. Two Newton steps: ``t = rne(m24 * y, 23)``; ``u = 2**18 - t``;
+   ``y = usat(rne(y * u, 17), 18)``.
+#. ``r = usat(y * 2, 18)`` if ``k = 19``, else ``r = usat(rne(y, k - 20), 18)``.
+
+Step 5 in full, for every entry (i, j):
+
+#. ``q_ij = p_i * conj(p_j)``, exact.
+#. ``t_ij = sat(rne(r * q_ij, 25), 25)`` per part (LSB 2^-20).
+#. ``u_ij = sat(P_ij - t_ij, 25)`` per part.
+#. ``P_ij = sat(rne(u_ij * inv_lambda_eff, 17), 24)`` per part.
+
+``q_ji`` is the conjugate of ``q_ij``, ``r`` is real, and every rounding and
+saturation is odd-symmetric, so entry (j, i) stays the conjugate of entry
+(i, j) and the diagonal stays real.
+
+Protection against wind-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Silent band.** An update is skipped while its band is silent for the
+  current block: no matrix access, no change of ``P`` or ``w``, and no
+  coefficient set.
+* **Silent other band.** While the other band is silent, the three
+  cross-band terms are zero (set X = {7, 15, 23}). In step 5, entries with
+  both indices in X are held unchanged, and entries with exactly one index in
+  X are written as zero. With ``phi_X = 0`` the coupling entries do not
+  contribute to step 1, ``pi_X = 0``, and ``w_X`` does not change. The
+  matrix then stays block diagonal and positive definite, so it is sound when
+  the other band returns.
+* **Ceiling.** If a diagonal entry read in step 1 has a real part above
+  ``4.0`` (``2**22``), the update runs with ``lambda_eff = 1.0`` and
+  ``inv_lambda_eff = 1.0`` (``2**17``) in steps 3 and 5. Otherwise
+  ``lambda_eff = lambda`` and ``inv_lambda_eff = inv_lambda``. With
+  ``lambda = 1`` the diagonal can only fall, so directions that the
+  signal does not excite stop growing well below saturation at 8.0.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset and on the ``INIT`` command, ``P`` of both bands is set to
+``1.0 * I`` (diagonal ``2**20``, other entries zero) and ``w`` to zero. The
+``init`` walk writes every entry of all 16 banks and takes ``576 / LANES``
+cycles plus a few; training does not start before it ends.
+
+Schedule
+--------
+
+The sequencer walks the samples of a full half, n = 0 .. 255. For each
+sample it asks the basis generator for the terms of both bands. For n >= 2 it
+runs update (band 0, n) and then update (band 1, n). The basis of sample
+n + 1 is formed while the updates of sample n run, into the second phi buffer
+of the hub. After sample 255 the half is released to capture and the
+sequencer waits for the next full half.
+
+Control values are sampled once a sample, at the moment that its basis request
+is issued: threshold set, forgetting factor and its inverse, throttle, floor
+(which takes effect at the next block), run and the ``INIT`` command. They then
+apply to both updates of that sample. While the sequencer is idle (stopped,
+or waiting for a full half) it samples them every cycle. No value ever changes
+inside an update. Register ``APPLIED`` reports the update count at the first
+update that used the last values received.
+
+``RUN`` = 0 stops the walk before the next basis request; updates already
+requested complete. ``RUN`` = 1 resumes from the next sample of the current
+half. ``INIT`` is a command: the next sample boundary runs the init walk
+first.
+
+The ``THROTTLE`` register gives the least number of cycles from the first
+matrix read of one update to the first matrix read of the next. Zero leaves
+the natural interval. The quarter-rate workload uses ``4 * 338 = 1352``.
+
+A band's update does not start until the coefficient set of its previous update
+has been sent, so ``coef_ready`` low stalls the schedule and never drops or
+mixes a set.
+
+Each lane serves the rows ``i`` with ``i mod LANES`` equal to its index. A
+row costs the lane 51 issue cycles (24 in step 1, 24 in step 5, one each in
+steps 2, 4 and 6). The serial gap ``G`` runs from the last step 1 issue to
+the first step 5 issue and must not exceed 32 cycles; an RTL assertion
+checks it.
+
+.. list-table:: Update interval by lane count (plan)
+   :header-rows: 1
+
+   * - LANES
+     - Rows per lane
+     - Busy
+     - G
+     - Interval
+     - Bound 1224/L + 32
+   * - 1
+     - 24
+     - 1224
+     - 19
+     - 1224
+     - 1256
+   * - 2
+     - 12
+     - 612
+     - 20
+     - 620
+     - 644
+   * - 3
+     - 8
+     - 408
+     - 21
+     - 421
+     - 440
+   * - 4
+     - 6
+     - 306
+     - 22
+     - 322
+     - 338
+   * - 5
+     - 5
+     - 255
+     - 23
+     - 273
+     - 276.8
+   * - 6
+     - 4
+     - 204
+     - 24
+     - 224
+     - 236
+
+Matrix banks
+------------
+
+Band b's ``P`` lives in eight 128 x 64 banks, ``fakeregfile_128x64``, one
+complex entry per word. Bank k of a band belongs to lane ``k mod LANES``, so
+lane l owns ``nb_l`` banks (its banks in increasing k). Row ``i`` is local row
+``r = i div LANES`` of lane ``i mod LANES``; it lies in the lane's local bank
+``r mod nb_l`` at word ``(r div nb_l) * 24 + j``. At every LANES from 1 to 6
+this fits in 128 words and uses all eight banks. A lane reads one entry and
+writes one entry per cycle; consecutive updates use different bands, so the
+write-back of step 5 never meets the next update's reads.
+
+Coefficient port
+----------------
+
+After each update of band b the 24 coefficients ``w_b`` leave in index order
+as 72-bit beats on a valid/ready port (``coef_valid`` stays high until
+``coef_ready``).
+
+.. list-table:: Coefficient beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - ``w`` real part, Q8.24
+   * - 63:32
+     - ``w`` imaginary part, Q8.24
+   * - 68:64
+     - index t, 0 .. 23
+   * - 69
+     - last: index 23
+   * - 70
+     - band
+   * - 71
+     - cross-band terms held (the other band silent) in this update
+
+Register ring
+-------------
+
+The ring carries byte frames of seven bytes on ``ring_in_data`` with
+``ring_in_valid``, and the same on the output. Bytes of a frame may have idle
+cycles between them. A frame is:
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - ``HOP``: adapters to pass before the target
+   * - 1
+     - ``KIND``: 0 read, 1 write, 2 response done, 3 response refused
+   * - 2
+     - ``ADDR``
+   * - 3 .. 6
+     - ``DATA``, least significant byte first
+
+A node that receives a request with ``HOP`` = 0 takes it, and sends a response
+frame in its place with ``HOP`` = 0, the same ``ADDR`` and the register's
+value after the access (zero for a refused access). A request with ``HOP``
+above zero is passed on with ``HOP`` less one. A response is passed on
+unchanged. So the four adapters of a chip need no address straps.
+
+Only one request is outstanding on the ring at a time: the host waits for the
+response frame before it sends the next request. Frames pass a node in
+order, through a 16-byte buffer; the node's own response goes out when no
+passed frame is in progress.
+
+Register and threshold addresses are listed in the interface notes. A write
+to ``LAMBDA`` is clipped to 0.98 .. 1.0 (``32113 .. 32768``), and the node then
+forms ``inv_lambda = rne(2**32 / LAMBDA, 0)`` by a serial division before it
+sends the control values to the core.
+
+A threshold write is answered only after the core has written the SRAM. It is
+refused when the core is in reset as it arrives, or when a core reset starts
+before the core acknowledges it. No ring write is lost silently.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Contents
+   * - ``clk``
+     - 0.851 ns
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring node, ring side of the crossings
+
+The clocks are asynchronous. Control values cross from the ring to the core by
+a toggle request with the data held stable, and the core's acknowledge toggles
+back. Threshold writes use a second such channel, and status crosses back to
+the ring on a third. Every synchronizer has two stages.
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the ports.
+Each is synchronized into its own domain and used there as a synchronous
+reset. Each is also synchronized into the other domain, where it clears that
+side of the crossings. While a domain's reset is asserted, every clock gate of
+that domain is held open, so the synchronous reset reaches every flop.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it covers
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - two stages into each domain (up to 3 ring cycles, 36 core cycles), the
+       clock gates' enable latches and the longest core pipeline
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - two stages into each domain and the ring node's byte pipeline
+
+No port accepts a transfer while the logic behind it is in reset: the capture
+ready, ``coef_valid`` and ``ring_out_valid`` are low. A reset of the core alone
+leaves the ring node's registers as they were; the node sends every control
+value to the core again once the core reset ends, and the status shows the
+core in reset meanwhile. A reset of the ring alone returns the ring registers
+to their defaults, and the node sends the defaults to the core once the ring
+reset ends.
+
+Scan
+----
+
+Full scan uses mux-D scan flops (ASAP7 ``SDFH``, QN output, so chains
+invert). There are 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on
+``clk`` and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``. The flow
+stitches them by location after the first global placement and balances them
+to within one flop. No chain ends on a synchronizer's first stage.
+``scan_en`` high forces every SRAM enable low and opens every clock gate
+through its test enable. In the RTL the scan outputs are tied low; the chains
+are added in the layout.
+
+Structure
+---------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``dpd_adapter``
+     - top level: ports, instances, capture ready
+   * - ``dpd_capture``
+     - one per band: write control, half state, block energy, SRAM
+   * - ``dpd_capture_ram``
+     - wrapper of ``fakeram_256x128`` with the read register
+   * - ``dpd_threshold_store``
+     - one per band: ring write path, basis read port
+   * - ``dpd_threshold_ram``
+     - wrapper of ``fakeram7_64x28`` with the read register
+   * - ``dpd_basis``
+     - CORDICs, tap history for both bands, slicing, cross-band terms
+   * - ``dpd_sequencer``
+     - sample walk, band alternation, throttle, init walk, control sampling
+   * - ``dpd_hub``
+     - ``w`` and two ``phi`` buffers per band, ``pi``, broadcast registers
+   * - ``dpd_gain``
+     - ``alpha`` and the reciprocal
+   * - ``dpd_lane``
+     - ``LANES`` instances: complex MAC, scaling by ``r`` and ``inv_lambda``
+   * - ``dpd_matrix_bank``
+     - 16 instances: wrapper of ``fakeregfile_128x64`` with the read register
+   * - ``dpd_coef``
+     - coefficient beats
+   * - ``dpd_ring_node``
+     - ring framing, registers, division for ``inv_lambda``
+   * - ``dpd_cdc_handshake``
+     - toggle request and acknowledge with held data
+   * - ``dpd_sync``, ``dpd_reset_sync``
+     - two-flop synchronizers
+   * - ``dpd_clock_gate``
+     - ICG wrapper with test enable
+
+Read data of every SRAM is registered next to the macro, so a read issued in
+cycle c gives data in a register at the end of cycle c + 1, usable in cycle
+c + 2.
+
+Internal interfaces
+-------------------
+
+Signals between units, as the top level connects them. ``rst`` is the
+synchronized core reset (active high) and ``ring_rst`` the ring one. Every
+unit also takes ``clk`` (or ``ring_clk``) and ``scan_en``.
+
+Capture and basis (``dpd_capture``, one per band; ``dpd_basis``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``space``
+     - capture
+     - top
+     - registered: the half being written can take a beat; low in reset
+   * - ``cap_rd_en``, ``cap_rd_addr[7:0]``
+     - basis
+     - both captures
+     - read a beat (bit 7 the half); registered in the basis
+   * - ``transfer``
+     - top
+     - both captures
+     - ``space0 & space1 & ~cap_rd_en & cap0_tvalid & cap1_tvalid``
+   * - ``cap_rd_data[127:0]``
+     - capture
+     - basis
+     - the beat, two cycles after ``cap_rd_en``
+   * - ``full[1:0]``
+     - capture
+     - sequencer
+     - bit h: half h is full
+   * - ``energy0[39:0]``, ``energy1[39:0]``
+     - capture
+     - sequencer
+     - block energy ``E`` of half 0 and half 1, valid while the half is full
+   * - ``release[1:0]``
+     - sequencer
+     - both captures
+     - pulse on bit h: training has finished with half h
+
+The internal ready is ``space0 & space1 & ~cap_rd_en``.
+
+Threshold store (``dpd_threshold_store``, one per band):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``thr_rd_en``, ``thr_rd_addr[5:0]``
+     - basis
+     - both stores
+     - read word ``set * 8 + word``
+   * - ``thr_rd_data[27:0]``
+     - store
+     - basis
+     - the word, two cycles after ``thr_rd_en``
+   * - ``thr_wr_valid``, ``thr_wr_band``, ``thr_wr_addr[5:0]``, ``thr_wr_data[27:0]``
+     - threshold channel
+     - store of that band
+     - a ring write, held until ``thr_wr_done``
+   * - ``thr_wr_done``
+     - store
+     - threshold channel
+     - pulse: the SRAM has been written
+
+Basis requests (``dpd_sequencer`` and ``dpd_basis``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``sample_req``, ``sample_half``, ``sample_index[7:0]``
+     - sequencer
+     - basis
+     - pulse: form the terms of both bands for sample n of that half
+   * - ``sample_set[2:0]``, ``sample_silent[1:0]``
+     - sequencer
+     - basis
+     - threshold set and silent flags (bit b for band b) for that sample
+   * - ``phi_valid``, ``phi_band``, ``phi_index[4:0]``, ``phi_re[17:0]``, ``phi_im[17:0]``
+     - basis
+     - hub
+     - one term a cycle into the free phi buffer of that band
+   * - ``d_valid``, ``d_band``, ``d_re[15:0]``, ``d_im[15:0]``
+     - basis
+     - hub
+     - desired value of that band
+   * - ``sample_done``
+     - basis
+     - sequencer
+     - pulse: every term of both bands is written (for n < 2, the history is);
+       at most 120 cycles after ``sample_req``
+
+The sequencer requests the samples of the next full half while the last
+updates of the current half run, so the interval at a half switch stays
+within the bound.
+
+Ring node and core (``dpd_ring_node``, ``dpd_cdc_handshake`` and the core side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``ctl_valid``
+     - control channel
+     - sequencer
+     - pulse: a new set of control values
+   * - ``ctl_run``, ``ctl_init``, ``ctl_lambda[15:0]``, ``ctl_inv_lambda[17:0]``,
+       ``ctl_set[2:0]``, ``ctl_throttle[15:0]``, ``ctl_floor[15:0]``
+     - control channel
+     - sequencer
+     - held from ``ctl_valid`` to the next one
+   * - ``stat_running``, ``stat_silent[1:0]``, ``stat_ceiling[1:0]``,
+       ``stat_init_busy``, ``stat_pending``, ``stat_updates[31:0]``,
+       ``stat_applied[31:0]``
+     - sequencer
+     - status channel
+     - status fields of the ``STATUS``, ``UPDATES`` and ``APPLIED`` registers
