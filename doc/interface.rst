@@ -164,8 +164,8 @@ domain. Unused bits read as zero and are ignored on write.
      - ``APPLIED``
      - read
      -
-     - 31:0 value of ``UPDATES`` at the first update that used the last
-       control values received
+     - 31:0 number of updates run before the first update that used the
+       last control values received
    * - 0x80 .. 0xFF
      - ``THRESHOLD``
      - write

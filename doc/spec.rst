@@ -183,7 +183,9 @@ signed 16-bit angle ``t``:
    t - A[i]``, else ``X, Y, t = X + (Y >>> i), Y - (X >>> i), t + A[i]``.
 #. ``c = (sat(rne(X, 2), 18), sat(rne(Y, 2), 18))``.
 
-A zero sample gives ``a = 0`` and the phasor of angle 0.
+A zero sample (``yI = yQ = 0``) gives ``a = 0`` and ``theta = 0`` (the
+iterations alone would leave ``z`` at the sum of the table), so its phasor is
+that of angle 0, ``(65536, 5)``.
 
 The basis vector of band b at sample n has 24 terms, eight for each tap
 ``m = 0, 1, 2``, in the order ``t = 8 m + j``:
@@ -290,8 +292,8 @@ Protection against wind-up
 * **Silent other band.** While the other band is silent, the three
   cross-band terms are zero (set X = {7, 15, 23}). In step 5, entries with
   both indices in X are held unchanged, and entries with exactly one index in
-  X are written as zero. With ``phi_X = 0`` the coupling entries do not
-  contribute to step 1, ``pi_X = 0``, and ``w_X`` does not change. The
+  X are read as zero in step 1 and written as zero in step 5. So
+  ``pi_X = 0`` from the first such update on, and ``w_X`` does not change. The
   matrix then stays block diagonal and positive definite, so it is sound when
   the other band returns.
 * **Ceiling.** If a diagonal entry read in step 1 has a real part above
@@ -324,8 +326,11 @@ is issued: threshold set, forgetting factor and its inverse, throttle, floor
 (which takes effect at the next block), run and the ``INIT`` command. They then
 apply to both updates of that sample. While the sequencer is idle (stopped,
 or waiting for a full half) it samples them every cycle. No value ever changes
-inside an update. Register ``APPLIED`` reports the update count at the first
-update that used the last values received.
+inside an update. Register ``APPLIED`` reports the number of updates run
+before the first update that used the last values received. A block's silent
+flags are decided from the floor held when the block starts, so a new floor
+applies from the next block. ``INIT`` in the middle of a block resets ``P``
+and ``w`` only; the tap history stays.
 
 ``RUN`` = 0 stops the walk before the next basis request; updates already
 requested complete. ``RUN`` = 1 resumes from the next sample of the current

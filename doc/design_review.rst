@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, before any
+design work, by working concrete cases through it. Each finding below was
+fixed in the plan and then in the specification. A second reading of the plan
+added R11 to R15. The last column names the test or run that covers the case;
+``make model`` runs the model checks and ``make bench`` the testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Step 5 written as ``(P - g pi^H) / lambda`` with ``g`` rounded first
+       rounds entries (i, j) and (j, i) differently. The anti-Hermitian part
+       then grows by ``1 / lambda`` at every update until ``P`` saturates.
+     - serious
+     - Step 5 forms ``p_i conj(p_j)`` exactly and scales it by ``r`` and by
+       ``1 / lambda`` with one odd-symmetric rounding each and symmetric
+       saturation, so ``P`` stays exactly Hermitian.
+     - model check ``hermitian`` (20,000 updates per band at lambda = 0.98);
+       bench ``workload`` and ``saturation`` bit-exact against the model
+   * - R2
+     - The first gap budget counted 1200 lane MACs and served the last alpha
+       terms in one cycle. With 51 issue cycles a row the interval missed the
+       bound at five and six lanes.
+     - serious
+     - ``r`` is applied at the scaler a few cycles after the step 5 read, and
+       step 2 is issued inside the gap. ``G = 18 + L``, 322 cycles at L = 4.
+     - RTL assertion on G; bench ``workload`` figure ``update_cycles``
+       against the goal
+   * - R3
+     - The kit's register-file model has one address and one clock, the
+       64 x 28 macro has no model, and the 256 x 128 model ORs a write into
+       the old word.
+     - serious
+     - The project's own models, written from the Liberty pins, stand under
+       the wrappers and are named to sign-off.
+     - unit benches ``unit-front`` and ``unit-engine`` (overwrite and read
+       back, read while writing another word); bench on the netlists
+   * - R4
+     - With one band's carrier off, ``P`` of that band is divided by
+       ``lambda`` in 21 unexcited directions at every update, and the other
+       band's three cross-band directions wind up the same way.
+     - serious
+     - An update is skipped while its band is below the block power floor.
+       While the other band is below its floor, the cross-band terms are
+       zero. Status shows both.
+     - model check ``silent``; bench ``silent``
+   * - R5
+     - The tap history ran across a half switch, so two regression rows in
+       each block mixed samples of two blocks.
+     - minor
+     - Each half is its own block; its first two samples only fill the tap
+       history.
+     - model check ``block_local``; bench ``workload`` counts of sets per
+       block
+   * - R6
+     - A synchronous reset does not reach flops behind a clock gate whose
+       enable is low, so after power-up the capture ready can stay unknown.
+     - serious
+     - Every clock gate is held open while its domain's reset is asserted.
+     - four-state simulation from all X (``make xcheck``); bench reset runs
+   * - R7
+     - A forgetting-factor change landing inside step 5 scales part of ``P``
+       by the old and part by the new factor. A threshold set change or a
+       stop inside an update gives a mixed basis vector.
+     - serious
+     - Control values are sampled only at a sample boundary and apply to
+       both updates of that sample. ``APPLIED`` reports where they took
+       effect.
+     - bench ``control`` (changes at many offsets, bit-exact against both
+       possible landings)
+   * - R8
+     - With the ring out of reset and the core held in reset, writes to the
+       ring registers never reach the core, which then runs on defaults.
+     - serious
+     - The ring node keeps every control register and sends all of them again
+       after each core reset. Threshold writes during a core reset are
+       refused.
+     - bench ``reset_core`` and ``ring``
+   * - R9
+     - A 128-beat capture burst holding the single SRAM port delays the basis
+       read by up to 128 cycles.
+     - serious
+     - A basis read always wins the port; the capture ready is low in that
+       cycle.
+     - bench ``workload`` with ``tvalid`` held high; bench ``backpressure``
+   * - R10
+     - The hub's buffers alone need about 6,000 flops, which the first cell
+       estimate left out, so the outline was too small.
+     - minor
+     - The hub is budgeted at 10,000 cells and the outline follows the
+       measured synthesis.
+     - per-module cell table of the first synthesis in the run records
+   * - R11
+     - Holding the cross-band rows and columns of ``P`` while the other band
+       is silent makes ``P`` indefinite, so ``lambda + alpha`` can turn
+       negative when the other band returns.
+     - serious
+     - The coupling entries between the cross-band terms and the other 21
+       are written as zero; only the 3 x 3 cross-band block is held.
+     - model check ``definite`` (smallest eigenvalue of ``P`` after the other
+       band returns); bench ``silent``
+   * - R12
+     - In an active band whose envelope stays below the top thresholds, the
+       top slices are never excited, and their diagonal entries of ``P``
+       double every 693 updates at lambda = 0.999 until they saturate.
+     - serious
+     - An update whose step 1 reads a diagonal entry above 4.0 runs with
+       ``lambda = 1``, so those entries stop growing.
+     - model check ``windup`` (20,000 updates per band with unexcited
+       slices); bench ``saturation``
+   * - R13
+     - A collision that lowered only one port's ready, followed by a core
+       reset, left the two capture streams misaligned by one beat for good.
+     - serious
+     - Both ready outputs come from one internal ready and each also needs the
+       other port's ``tvalid``, so beats transfer on both ports together or
+       not at all.
+     - bench ``backpressure`` and ``reset_core`` (bit-exact after the reset)
+   * - R14
+     - Pending control values applied only at a matrix read never take effect
+       while both bands are silent, and a new threshold set came after the
+       basis vector had already been formed.
+     - serious
+     - Values are sampled when the basis request of a sample is issued, and
+       every cycle while the sequencer is idle.
+     - bench ``control`` and ``idle``
+   * - R15
+     - A threshold write in flight when a core reset begins was cleared by the
+       reset and then either never answered or answered as done.
+     - serious
+     - The ring node answers a threshold write only after the core's
+       acknowledge, and refuses it when a core reset comes first.
+     - bench ``ring``; unit bench ``unit-ring``
