@@ -624,7 +624,7 @@ Capture and basis (``dpd_capture``, one per band; ``dpd_basis``):
      - capture
      - sequencer
      - block energy ``E`` of half 0 and half 1, valid while the half is full
-   * - ``release[1:0]``
+   * - ``release_half[1:0]``
      - sequencer
      - both captures
      - pulse on bit h: training has finished with half h
@@ -655,7 +655,8 @@ Threshold store (``dpd_threshold_store``, one per band):
    * - ``thr_wr_done``
      - store
      - threshold channel
-     - pulse: the SRAM has been written
+     - pulse: the SRAM has been written; ``thr_wr_valid`` then falls before
+       the next write
 
 Basis requests (``dpd_sequencer`` and ``dpd_basis``):
 
@@ -687,6 +688,9 @@ Basis requests (``dpd_sequencer`` and ``dpd_basis``):
      - sequencer
      - pulse: every term of both bands is written (for n < 2, the history is);
        at most 120 cycles after ``sample_req``
+
+Terms go out one a cycle, band 0 terms 0 to 23 and then band 1, with ``d``
+beside each band's term 0. A silent band's terms are written too.
 
 The sequencer requests the samples of the next full half while the last
 updates of the current half run, so the interval at a half switch stays

@@ -8,7 +8,6 @@ from dpd_signals import BLOCK, Stimulus, pack_beats, stress_signals
 
 LAMBDA_0999 = 32735
 LAMBDA_098 = 32113
-WORKLOAD_THROTTLE = 4 * 338
 CHANGE_SAMPLE = 6
 
 # Envelope thresholds (unsigned Q1.16), words 0 to 5 of a set
@@ -61,7 +60,7 @@ def workload():
     registers = []
     for band in (0, 1):
         registers += threshold_writes(band, 0, SET0[band], UNUSED_BITS)
-    registers += control_writes(LAMBDA_0999, throttle=WORKLOAD_THROTTLE)
+    registers += control_writes(LAMBDA_0999)
     return Case("workload", registers, beats_of(x, y), 3, LAMBDA_0999,
                 notes="both bands active; threshold words carry 0x%X in bits 27:17, "
                       "which must be ignored" % UNUSED_BITS)
@@ -85,7 +84,7 @@ def lambda_change():
     registers = []
     for band in (0, 1):
         registers += threshold_writes(band, 0, SET0[band])
-    registers += control_writes(LAMBDA_0999, throttle=WORKLOAD_THROTTLE)
+    registers += control_writes(LAMBDA_0999)
     change = (ADDR_LAMBDA, LAMBDA_098)
     landings = {"K": [(0, CHANGE_SAMPLE) + change], "K1": [(0, CHANGE_SAMPLE + 1) + change]}
     return Case("lambda_change", registers, beats_of(x, y), 3, LAMBDA_0999,
@@ -99,7 +98,7 @@ def threshold_change():
     for band in (0, 1):
         registers += threshold_writes(band, 0, SET0[band])
         registers += threshold_writes(band, 1, SET1[band])
-    registers += control_writes(LAMBDA_0999, throttle=WORKLOAD_THROTTLE)
+    registers += control_writes(LAMBDA_0999)
     change = (ADDR_SET, 1)
     landings = {"K": [(0, CHANGE_SAMPLE) + change], "K1": [(0, CHANGE_SAMPLE + 1) + change]}
     return Case("threshold_change", registers, beats_of(x, y), 3, LAMBDA_0999,
