@@ -1,0 +1,96 @@
+ENGINE_DIR   := build/engine
+ENGINE_LANES ?= 4
+ENGINE_SWEEP := 1 2 3 4 5 6
+
+# The kit's clock-gating cell, as instantiated by dpd_clock_gate
+ENGINE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+ENGINE_SOURCES := rtl/dpd_clock_gate.sv macros/fakeregfile_128x64.sv rtl/dpd_matrix_bank.sv \
+                  rtl/dpd_lane.sv rtl/dpd_gain.sv rtl/dpd_hub.sv rtl/dpd_coef.sv \
+                  rtl/dpd_sequencer.sv tests/unit/engine_tb.sv
+ENGINE_MODEL   := $(wildcard model/*.py)
+
+# CASES
+# name | trace | plusargs
+ENGINE_CASES := workload silent lambda_change throttle stop init
+
+engine_trace_workload      := workload
+engine_trace_silent        := silent
+engine_trace_lambda_change := lambda_change
+engine_trace_throttle      := workload
+engine_trace_stop          := workload
+engine_trace_init          := init
+
+engine_args_workload      := +case=workload +ready=90 +applied=0
+engine_args_silent        := +case=silent +ready=60
+engine_args_lambda_change := +case=lambda_change +ready=75 +applied=8
+engine_args_throttle      := +case=workload +throttle=1352 +updates=40
+engine_args_stop          := +case=workload +stop=300 +ready=80
+engine_args_init          := +case=workload +init_at=100 +applied=196
+
+.PHONY: unit-engine unit-engine-cases unit-engine-sweep
+
+unit-engine: unit-engine-cases unit-engine-sweep
+
+# TRACES
+$(ENGINE_DIR)/%.trace: $(ENGINE_MODEL)
+	@mkdir -p $(ENGINE_DIR)
+	python3 model/dpd_model.py --case $* --trace $@ > $@.log
+
+# The model has no named case with INIT, so this one writes CTRL = RUN | INIT
+# at sample 100 of block 0 of the workload through the model's own API.
+$(ENGINE_DIR)/init.trace: $(ENGINE_MODEL)
+	@mkdir -p $(ENGINE_DIR)
+	cd model && python3 -c 'import sys, dpd_cases, dpd_model; \
+	case = dpd_cases.CASES["workload"](); case.schedule = [(0, 100, 0x01, 3)]; \
+	stream = open(sys.argv[1], "w"); \
+	dpd_model.run_case(case, observers=[dpd_model.TraceWriter(stream)]); stream.close()' \
+	$(abspath $@)
+
+# BUILD
+$(ENGINE_DIR)/engine.f: tests/unit/engine.mk
+	@mkdir -p $(ENGINE_DIR)
+	@test -f $(ENGINE_CELLS) || { echo "missing $(ENGINE_CELLS) (FLOW_HOME)"; exit 1; }
+	printf '%s\n' $(ENGINE_CELLS) $(ENGINE_SOURCES) > $@
+
+$(ENGINE_DIR)/lanes%/Vengine_tb: $(ENGINE_SOURCES) $(ENGINE_DIR)/engine.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module engine_tb -GLANES=$* -Mdir $(ENGINE_DIR)/lanes$* \
+	  -f $(ENGINE_DIR)/engine.f > $(ENGINE_DIR)/lanes$*.build.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/lanes$*.build.log; exit 1; }
+
+# RUNS
+# The simulator of the tool settings (SIM_RUN: file list, top, seed) runs the
+# cases at the bench's own LANES = 4, and Verilator everything else, the lane
+# sweep always. A run passes only if it exits 0 and its log holds the pass
+# line.
+ENGINE_SEED ?= 1
+
+ifneq ($(SIM_RUN),)
+engine_sim_lanes := 4
+endif
+
+# engine_run: runner (sim or vl), LANES, trace, plusargs, log
+engine_run = timeout 900 $(if $(filter sim,$(1)),$(call SIM_RUN,$(ENGINE_DIR)/engine.f,engine_tb,$(ENGINE_SEED)),$(ENGINE_DIR)/lanes$(2)/Vengine_tb) \
+             +trace=$(3) $(4) > $(5) 2>&1
+engine_needs = $(if $(filter sim,$(1)),$(ENGINE_DIR)/engine.f,$(ENGINE_DIR)/lanes$(2)/Vengine_tb)
+
+# engine_case: log name, case, runner, LANES
+define engine_case
+$(ENGINE_DIR)/$(1).log: $$(call engine_needs,$(3),$(4)) $(ENGINE_DIR)/$$(engine_trace_$(2)).trace
+	@rm -f $$@
+	$$(call engine_run,$(3),$(4),$(ENGINE_DIR)/$$(engine_trace_$(2)).trace,$$(engine_args_$(2)),$$@.run) \
+	  || { tail -20 $$@.run; exit 1; }
+	@grep -q '^ENGINE UNIT PASS' $$@.run || { tail -20 $$@.run; exit 1; }
+	@grep '^engine bench' $$@.run
+	@mv $$@.run $$@
+endef
+
+engine_runner := $(if $(filter $(ENGINE_LANES),$(engine_sim_lanes)),sim,vl)
+
+$(foreach c,$(ENGINE_CASES),$(eval $(call engine_case,$(c)_lanes$(ENGINE_LANES),$(c),$(engine_runner),$(ENGINE_LANES))))
+$(foreach l,$(ENGINE_SWEEP),$(eval $(call engine_case,sweep_lanes$(l),workload,vl,$(l))))
+
+unit-engine-cases: $(foreach c,$(ENGINE_CASES),$(ENGINE_DIR)/$(c)_lanes$(ENGINE_LANES).log)
+
+unit-engine-sweep: $(foreach l,$(ENGINE_SWEEP),$(ENGINE_DIR)/sweep_lanes$(l).log)
