@@ -154,7 +154,8 @@ domain. Unused bits read as zero and are ignored on write.
      -
      - bit 0 core in reset; bit 1 running; bit 2 band 0 silent; bit 3 band 1
        silent; bit 4 band 0 at ceiling; bit 5 band 1 at ceiling; bit 6 init
-       walk busy; bit 7 control values pending in the core
+       walk busy; bit 7 control values received by the core and not yet
+       sampled (at the next basis request, or at once while idle)
    * - 0x07
      - ``UPDATES``
      - read

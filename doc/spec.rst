@@ -466,6 +466,10 @@ response frame before it sends the next request. Frames pass a node in
 order, through a 16-byte buffer; the node's own response goes out when no
 passed frame is in progress.
 
+The node takes a frame that starts in the first ring cycle after
+``ring_rst_n`` rises. The host sends nothing while ``ring_rst_n`` is low; a
+frame cut by a ring reset is lost and not answered.
+
 Register and threshold addresses are listed in the interface notes. A write
 to ``LAMBDA`` is clipped to 0.98 .. 1.0 (``32113 .. 32768``), and the node then
 forms ``inv_lambda = rne(2**32 / LAMBDA, 0)`` by a serial division before it

@@ -1,6 +1,6 @@
 // Macquarie-DPD adapter top level.
 module dpd_adapter #(
-  parameter int LANES = 4
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -120,6 +120,8 @@ module dpd_adapter #(
   logic                    ceiling;
   logic [LANES-1:0][23:0]  lane_pi_re;
   logic [LANES-1:0][23:0]  lane_pi_im;
+  logic [LANES-1:0][17:0]  lane_p_col_re;
+  logic [LANES-1:0][17:0]  lane_p_col_im;
   logic [LANES-1:0][47:0]  lane_acc_re;
   logic [LANES-1:0][47:0]  lane_acc_im;
   logic [LANES-1:0][31:0]  lane_delta_re;
@@ -147,6 +149,8 @@ module dpd_adapter #(
   logic                    coef_held;
   logic                    set_done;
   logic                    set_done_band;
+  logic                    coef_rd_en;
+  logic                    coef_rd_free;
   logic                    coef_rd_band;
   logic [4:0]              coef_rd_index;
   logic [63:0]             coef_rd_data;
@@ -397,8 +401,8 @@ module dpd_adapter #(
     .upd_lambda     (upd_lambda),
     .upd_inv_lambda (upd_inv_lambda),
     .ceiling        (ceiling),
-    .lane_pi_re     (lane_pi_re),
-    .lane_pi_im     (lane_pi_im),
+    .lane_p_col_re  (lane_p_col_re),
+    .lane_p_col_im  (lane_p_col_im),
     .lane_acc_re    (lane_acc_re),
     .lane_acc_im    (lane_acc_im),
     .lane_delta_re  (lane_delta_re),
@@ -419,8 +423,10 @@ module dpd_adapter #(
     .alpha_phi_re   (alpha_phi_re),
     .alpha_phi_im   (alpha_phi_im),
     .lambda_eff     (lambda_eff),
+    .coef_rd_en     (coef_rd_en),
     .coef_rd_band   (coef_rd_band),
     .coef_rd_index  (coef_rd_index),
+    .coef_rd_free   (coef_rd_free),
     .coef_rd_data   (coef_rd_data)
   );
 
@@ -470,6 +476,8 @@ module dpd_adapter #(
       .r_in           (r[lane]),
       .pi_re          (lane_pi_re[lane]),
       .pi_im          (lane_pi_im[lane]),
+      .p_col_re       (lane_p_col_re[lane]),
+      .p_col_im       (lane_p_col_im[lane]),
       .acc_re         (lane_acc_re[lane]),
       .acc_im         (lane_acc_im[lane]),
       .delta_re       (lane_delta_re[lane]),
@@ -486,6 +494,8 @@ module dpd_adapter #(
     .start_held    (coef_held),
     .set_done      (set_done),
     .set_done_band (set_done_band),
+    .rd_en         (coef_rd_en),
+    .rd_free       (coef_rd_free),
     .rd_band       (coef_rd_band),
     .rd_index      (coef_rd_index),
     .rd_data       (coef_rd_data),

@@ -66,6 +66,10 @@ module dpd_ring_node #(
   } exec_state_t;
 
   // Receiver
+  logic [7:0]  in_data_early;
+  logic        in_valid_early;
+  logic [7:0]  in_data_late;
+  logic        in_valid_late;
   logic [7:0]  in_data;
   logic        in_valid;
   logic        rx_armed;
@@ -133,11 +137,16 @@ module dpd_ring_node #(
   logic [7:0]  status_bits;
 
   // RECEIVER
-  // The input register has no reset, so that the idle rule below sees the
-  // line itself in the first cycle after the ring reset.
+  // The input registers have no reset. Three of them cover the two stages of
+  // the reset synchronizer and the cycle that arms the receiver, so a frame
+  // that starts in the first cycle after ring_rst_n rises is still taken.
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
-    in_data <= ring_in_data;
+    in_valid_early <= ring_in_valid;
+    in_data_early <= ring_in_data;
+    in_valid_late <= in_valid_early;
+    in_data_late <= in_data_early;
+    in_valid <= in_valid_late;
+    in_data <= in_data_late;
   end
 
   // The byte counter starts at zero after a ring reset, and input is taken
