@@ -1,0 +1,102 @@
+{
+  "top": "dpd_adapter",
+  "files": [
+    "rtl/dpd_adapter.sv",
+    "rtl/dpd_basis.sv",
+    "rtl/dpd_capture.sv",
+    "rtl/dpd_capture_ram.sv",
+    "rtl/dpd_cdc_handshake.sv",
+    "rtl/dpd_clock_gate.sv",
+    "rtl/dpd_coef.sv",
+    "rtl/dpd_cordic_rotate.sv",
+    "rtl/dpd_cordic_vector.sv",
+    "rtl/dpd_gain.sv",
+    "rtl/dpd_hub.sv",
+    "rtl/dpd_lane.sv",
+    "rtl/dpd_matrix_bank.sv",
+    "rtl/dpd_reset_sync.sv",
+    "rtl/dpd_ring_bridge.sv",
+    "rtl/dpd_ring_divider.sv",
+    "rtl/dpd_ring_node.sv",
+    "rtl/dpd_sequencer.sv",
+    "rtl/dpd_sync.sv",
+    "rtl/dpd_threshold_ram.sv",
+    "rtl/dpd_threshold_store.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dpd_adapter_tb",
+    "files": [
+      "tb/dpd_adapter_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=reset_crossing",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=control",
+      "+test=silent",
+      "+test=saturation"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dpd_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "update_cycles_over_bound",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
