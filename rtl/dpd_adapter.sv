@@ -1,6 +1,6 @@
 // Macquarie-DPD adapter top level.
 module dpd_adapter #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
