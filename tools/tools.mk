@@ -1,0 +1,22 @@
+# TEAM TOOLS
+# Each command line is called with $(call NAME,arguments). Other make files
+# name only these variables, so a change of tool stays inside this file.
+
+# SYNTHESIS: output folder, thread count, RTL files
+SYNTH_RUN = gatesyn tools/synth.tcl $(1) $(2) $(3)
+
+# PLACE AND ROUTE: script, thread count
+PNR_RUN = laypnr -threads $(2) -exit $(1)
+
+# SIMULATION: file list, top module, seed
+SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# GATE-LEVEL SIMULATION: file list, top module, seed (no timing checks)
+SIM_NETLIST_RUN = poppy sim -nospecify -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE: job file
+EQUIV_RUN = eqcheck --config $(1)
+
+# Short names of the simulator runs
+.PHONY: bench-poppy
+bench-poppy: bench-sim
