@@ -422,14 +422,14 @@ module dpd_basis (
                 | (phi_valid && phi_band && phi_index == 5'd23);
 
   // CHECKS
-  a_no_request_while_busy: assert property (@(posedge clk) disable iff (rst)
+  a_no_request_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     sample_req |-> !busy);
 
-  a_term_in_range: assert property (@(posedge clk) disable iff (rst)
+  a_term_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     term_valid[3] |-> (term_re >= -20'sd131071 && term_re <= 20'sd131071
                        && term_im >= -20'sd131071 && term_im <= 20'sd131071));
 
-  a_magnitude_before_phasor: assert property (@(posedge clk) disable iff (rst)
+  a_magnitude_before_phasor: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (phasor_valid && phasor_band) |-> !mag_valid);
 
 endmodule

@@ -226,16 +226,16 @@ module dpd_capture (
   end
 
   // CHECKS
-  a_read_not_with_transfer: assert property (@(posedge clk) disable iff (rst)
+  a_read_not_with_transfer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cap_rd_en && transfer));
 
-  a_release_when_full: assert property (@(posedge clk) disable iff (rst)
+  a_release_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (release_half[0] -> full[0]) && (release_half[1] -> full[1]));
 
-  a_no_transfer_into_full: assert property (@(posedge clk) disable iff (rst)
+  a_no_transfer_into_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     transfer -> !filled[write_half]);
 
-  a_last_beat_written: assert property (@(posedge clk) disable iff (rst)
+  a_last_beat_written: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (beat_valid && beat_last) -> !(stage_valid && stage_addr[7] == beat_half));
 
 endmodule

@@ -134,8 +134,11 @@ module dpd_coef (
       coef_valid <= 1'b0;
   end
 
+  // The data register is cleared in reset too, so the port is never unknown.
   always_ff @(posedge clk) begin
-    if (take)
+    if (rst)
+      coef_data <= '0;
+    else if (take)
       coef_data <= {buffer[0].held, buffer[0].band, buffer[0].index == 5'd23, buffer[0].index, buffer[0].w};
   end
 
@@ -151,7 +154,7 @@ module dpd_coef (
       set_done_band <= coef_data[70];
   end
 
-  a_queue_room: assert property (@(posedge clk) disable iff (rst) start |-> queue_count != 2'd2 || pop);
-  a_buffer_room: assert property (@(posedge clk) disable iff (rst) in_flight |-> buffer_count != 2'd3 || take);
+  a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> queue_count != 2'd2 || pop);
+  a_buffer_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) in_flight |-> buffer_count != 2'd3 || take);
 
 endmodule

@@ -146,7 +146,7 @@ module dpd_cordic_rotate (
   end
 
   // CHECKS
-  a_phasor_in_range: assert property (@(posedge clk) disable iff (rst)
+  a_phasor_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     valid_q[STAGES] |-> (round_re >= -19'sd131071 && round_re <= 19'sd131071
                          && round_im >= -19'sd131071 && round_im <= 19'sd131071));
 

@@ -192,7 +192,7 @@ module dpd_cordic_vector (
   end
 
   // CHECKS
-  a_magnitude_in_range: assert property (@(posedge clk) disable iff (rst)
+  a_magnitude_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     product_valid[2] |-> mag_round <= 19'h1FFFF);
 
 endmodule

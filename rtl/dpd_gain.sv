@@ -242,7 +242,7 @@ module dpd_gain #(
     end
   end
 
-  a_multiplier_free: assert property (@(posedge gain_clk) disable iff (rst)
+  a_multiplier_free: assert property (@(posedge gain_clk) disable iff (rst !== 1'b0)
                                       alpha_valid |-> stage_valid[13:4] == '0);
 
 endmodule

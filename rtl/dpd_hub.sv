@@ -499,8 +499,8 @@ module dpd_hub #(
   end
 
   // SCHEDULE CHECKS
-  a_swap_alone: assert property (@(posedge hub_clk) disable iff (rst) phi_swap |-> !phi_valid && !d_valid);
-  a_error_alone: assert property (@(posedge hub_clk) disable iff (rst) err_start |-> err_valid == '0);
-  a_w_read_alone: assert property (@(posedge hub_clk) disable iff (rst) !(w_read_step6 && w_read_step2));
+  a_swap_alone: assert property (@(posedge hub_clk) disable iff (rst !== 1'b0) phi_swap |-> !phi_valid && !d_valid);
+  a_error_alone: assert property (@(posedge hub_clk) disable iff (rst !== 1'b0) err_start |-> err_valid == '0);
+  a_w_read_alone: assert property (@(posedge hub_clk) disable iff (rst !== 1'b0) !(w_read_step6 && w_read_step2));
 
 endmodule

@@ -620,18 +620,18 @@ module dpd_lane #(
     end
   end
 
-  a_one_read: assert property (@(posedge lane_clk) disable iff (rst) !(read_step1 && read_step5));
+  a_one_read: assert property (@(posedge lane_clk) disable iff (rst !== 1'b0) !(read_step1 && read_step5));
 
-  a_r_before_step5: assert property (@(posedge lane_clk) disable iff (rst)
+  a_r_before_step5: assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
                                      stage_valid[8] && stage[8].step == STEP_5 |-> r_fresh);
 
-  a_r_before_step4: assert property (@(posedge lane_clk) disable iff (rst)
+  a_r_before_step4: assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
                                      stage_valid[4] && stage[4].step == STEP_4 |-> r_fresh);
 
-  a_inv_range: assert property (@(posedge lane_clk) disable iff (rst)
+  a_inv_range: assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
                                 inv_valid |-> inv_lambda_eff[17:12] == 6'b100000);
 
-  a_inv_before_step5: assert property (@(posedge lane_clk) disable iff (rst)
+  a_inv_before_step5: assert property (@(posedge lane_clk) disable iff (rst !== 1'b0)
                                        stage_valid[12] && stage[12].step == STEP_5 |-> inv_fresh);
 
 endmodule

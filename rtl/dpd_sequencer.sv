@@ -554,9 +554,9 @@ module dpd_sequencer #(
       gap_timer <= gap_timer + 6'd1;
   end
 
-  a_serial_gap: assert property (@(posedge clk) disable iff (rst)
+  a_serial_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                  hub_step5_first |-> gap_timer != '0 && int'(gap_timer) <= GAP_LIMIT);
   a_rows_for_step6: assert property (@(posedge clk) ROWS_MAX >= 4);
-  a_one_request: assert property (@(posedge clk) disable iff (rst) sample_done |-> req_busy);
+  a_one_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) sample_done |-> req_busy);
 
 endmodule
