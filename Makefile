@@ -1,0 +1,44 @@
+# Macquarie-DPD adapter: model, testbench, layout, checks and hand-off views.
+
+THREADS ?= 4
+export THREADS
+
+SIGNOFF ?= signoff
+CONFIG := signoff/dpd_adapter.toml
+SIGNOFF_OUT := build/signoff
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include model/model.mk
+include tb/bench.mk
+include $(wildcard tests/unit/*.mk)
+include flow/flow.mk
+include flow/backend.mk
+include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
+
+.PHONY: all function early checks ci signoff
+
+all: views
+
+# FUNCTION
+# The sign-off command's own groups, run with their own output folder.
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+# EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) --out $(SIGNOFF_OUT)/early
+
+# PROJECT CHECKS
+checks: place
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACE_DEF)
+
+# CONTINUOUS INTEGRATION
+ci: model function unit route equivalence early checks
+	python3 scripts/check_flow.py --pending signoff/pending --reports build/flow
+
+# FULL SIGN-OFF
+signoff: all
+	$(SIGNOFF) run $(CONFIG)
