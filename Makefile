@@ -18,7 +18,7 @@ include flow/backend.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 
-.PHONY: all function early checks ci signoff
+.PHONY: all function early checks ci signoff picture
 
 all: views
 
@@ -42,3 +42,10 @@ ci: model function unit route equivalence early checks
 # FULL SIGN-OFF
 signoff: all
 	$(SIGNOFF) run $(CONFIG)
+
+# LAYOUT PICTURE
+# The README's picture, drawn from the latest layout and reduced in size.
+PICTURE_DEF ?= $(FLOW_PLACE_DEF)
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=build/layout_full.png openroad -no_init -exit scripts/layout_image.tcl > build/layout_picture.log 2>&1
+	convert build/layout_full.png -resize 60% -colors 64 runs/layout.png
