@@ -59,6 +59,14 @@ set_input_delay {*}$outside -min 0 [get_ports {ring_in_data* ring_in_valid}]
 set_output_delay {*}$outside -max 5000 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_data* ring_out_valid}]
 
+# RESET PORTS
+# The resets get a zero input delay on their own clock only so that the timer
+# starts paths at them; the maximum delays of the reset section bound them.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set outside [at_mean_arrival ring_clk]
+set_input_delay {*}$outside 0 [get_ports ring_rst_n]
+
 # SCAN PORTS
 # Chains 0 to 15 shift on clk and chain 16 on ring_clk.
 set core_scan_in {}

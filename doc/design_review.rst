@@ -121,9 +121,10 @@ added R11 to R15. The last column names the test or run that covers the case;
      - A collision that lowered only one port's ready, followed by a core
        reset, left the two capture streams misaligned by one beat for good.
      - serious
-     - Both ready outputs come from one internal ready and each also needs the
-       other port's ``tvalid``, so beats transfer on both ports together or
-       not at all.
+     - Both ready outputs are one internal ready, the capture mux raises both
+       ``tvalid`` together, and a beat is written only when both are high,
+       so beats transfer on both ports together or not at all. An assertion
+       checks the mux's rule.
      - bench ``backpressure`` and ``reset_core`` (bit-exact after the reset)
    * - R14
      - Pending control values applied only at a matrix read never take effect

@@ -42,13 +42,15 @@ Ports
      - 1
      - ``clk``
      - west
-     - beat valid; the capture mux raises both together
+     - beat valid; the capture mux raises both together and holds them
+       until the beat is taken
    * - ``cap0_tready``, ``cap1_tready``
      - out
      - 1
      - ``clk``
      - west
-     - beat accepted when valid and ready are high
+     - the same internal ready on both ports; a beat is taken when the
+       ready and both ``tvalid`` are high
    * - ``coef_data``
      - out
      - 72

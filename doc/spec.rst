@@ -137,12 +137,14 @@ one band, earlier sample first:
    * - 111:96, 127:112
      - sample 2k+1, ``y`` I and Q
 
-Beats move on both ports together. The capture mux raises both ``tvalid``
-signals in the same cycle. The block has one internal ready; ``cap0_tready``
-is that ready and ``cap1_tvalid``, and ``cap1_tready`` is that ready and
-``cap0_tvalid``. A beat therefore transfers on both ports in the same cycle or
-on neither, so sample n of band 0 and sample n of band 1 always stay paired,
-across stalls and resets.
+Beats move on both ports together. The capture mux must raise both
+``tvalid`` signals in the same cycle and hold them until the beat is taken.
+The block has one internal ready, and ``cap0_tready`` and ``cap1_tready`` are
+both that ready. A beat is written when the ready and both ``tvalid`` are
+high, so sample n of band 0 and sample n of band 1 always stay paired, across
+stalls and resets. An RTL assertion checks the mux's rule. The ready does not
+depend on either ``tvalid``, because a path from one port's ``tvalid`` to the
+other port's ``tready`` would carry both 340 ps budgets.
 
 Each capture SRAM (256 words of 128 bits) holds two halves of 128 beats.
 Address bit 7 selects the half. A half is one block of 256 samples per band.

@@ -199,7 +199,7 @@ while {$level == 0 || [llength $loads] > 1} {
     foreach group [split_loads $loads $scan_fanout] {
         set name "scan_en_tree_${level}_$group_index"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         foreach load $group {
             set iterm [lindex $load 2]
             $iterm disconnect

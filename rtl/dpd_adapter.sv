@@ -182,10 +182,15 @@ module dpd_adapter #(
 
   // CAPTURE
   // One ready for both ports, so beats of the two bands transfer together.
+  // The capture mux raises both tvalid signals together; a ready that also
+  // waited for the other port's tvalid would make a port-to-port path with
+  // both 340 ps budgets on it, which no layout meets.
   assign ready = space0 & space1 & ~cap_rd_en;
   assign transfer = ready & cap0_tvalid & cap1_tvalid;
-  assign cap0_tready = ready & cap1_tvalid;
-  assign cap1_tready = ready & cap0_tvalid;
+  assign cap0_tready = ready;
+  assign cap1_tready = ready;
+
+  a_paired_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) ready |-> cap0_tvalid == cap1_tvalid);
 
   dpd_capture u_capture0 (
     .clk          (clk),

@@ -344,8 +344,8 @@ module dpd_adapter_tb;
     if (checks_on) begin
       if (taken0 != taken1)
         fail("a capture beat transferred on one port alone");
-      if ((cap0_tready && !cap1_tvalid) || (cap1_tready && !cap0_tvalid))
-        fail("capture ready high without the other port's tvalid");
+      if (cap0_tready !== cap1_tready)
+        fail("the two capture ports show different readies");
     end
 
     if (idle_watch && rst_n && cap0_tvalid && cap1_tvalid) begin
