@@ -22,6 +22,9 @@ include tests/scan/scan.mk
 
 all: views
 
+# UNIT BENCHES
+unit: unit-engine
+
 # FUNCTION
 # The sign-off command's own groups, run with their own output folder.
 function:

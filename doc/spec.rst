@@ -12,7 +12,9 @@ daisy-chained register ring on its own clock.
 The block is one flat level, ``dpd_adapter``, on ASAP7. The core clock
 ``clk`` runs at 1.175 GHz (851 ps) and the ring clock ``ring_clk`` at
 100 MHz. ``LANES`` (1 to 6) sets the number of update lanes and is the only
-sizing parameter. The chosen value is 4.
+sizing parameter. The chosen value is 2: the trial synthesis gave 110,000
+cells at four lanes and 81,000 at two, and two lanes place nearest the
+planned 85,000 cells (run record of the trial synthesis).
 
 This document is the reference for the RTL, the bit-exact model and the
 testbench. Port and register tables that a user needs are in the interface
@@ -353,11 +355,11 @@ steps 2, 4 and 6). The serial gap ``G`` runs from the last step 1 issue to
 the first step 5 issue and must not exceed 32 cycles; an RTL assertion
 checks it.
 
-.. list-table:: Update interval by lane count (plan)
+.. list-table:: Update interval by lane count, from the unit bench
    :header-rows: 1
 
    * - LANES
-     - Rows per lane
+     - Rows per lane R
      - Busy
      - G
      - Interval
@@ -365,39 +367,67 @@ checks it.
    * - 1
      - 24
      - 1224
-     - 19
+     - 25
      - 1224
      - 1256
    * - 2
      - 12
      - 612
-     - 20
-     - 620
+     - 18
+     - 617
      - 644
    * - 3
      - 8
      - 408
-     - 21
-     - 421
+     - 19
+     - 418
      - 440
    * - 4
      - 6
      - 306
-     - 22
-     - 322
+     - 20
+     - 319
      - 338
    * - 5
      - 5
      - 255
-     - 23
-     - 273
+     - 20
+     - 269
      - 276.8
    * - 6
      - 4
      - 204
-     - 24
-     - 224
+     - 22
+     - 221
      - 236
+
+Here G is the issue cycle of the first step 5 less that of the last step 1,
+and the interval is ``50 R + G - 1``, because the step 2, 4 and 6 issues of a
+row overlap the gap. The pipeline depths behind G, counted from the issue of
+an operation by the sequencer:
+
+.. list-table:: Pipeline depths
+   :header-rows: 1
+
+   * - Path
+     - Stages
+   * - Step 1: bank read issued, data registered, operands, products, combine,
+       accumulate, ``pi``
+     - read at +2, data at +4, ``pi`` at +9
+   * - Step 5: ``q``, products by ``r``, sum, ``t``, ``u``, product by
+       ``inv_lambda``, sum, write issued
+     - ``q`` at +8, write at +15
+   * - Hub: broadcast and step 2 operands, ``e``, ``w`` written
+     - operands at +4, ``e`` at +12 after the last step 2 issue, ``w`` at +10
+   * - Gain: input, product, term, accumulate, ``den``, normalize and seed,
+       two Newton steps of two products of two stages each, denormalize, to
+       the lanes
+     - 14 stages and one cycle of broadcast
+
+Each stage holds at most one multiplier, one adder of up to 32 bits, or one
+rounding and saturation. The longest, a lane's complex product, takes about
+765 ps of the 851 ps period at placement (run record of the two-lane
+placement).
 
 Matrix banks
 ------------
@@ -532,6 +562,35 @@ value to the core again once the core reset ends, and the status shows the
 core in reset meanwhile. A reset of the ring alone returns the ring registers
 to their defaults, and the node sends the defaults to the core once the ring
 reset ends.
+
+Floorplan and grid
+------------------
+
+The block is flat, one level, so flat timing across a hierarchy does not
+arise. The floorplan script derives the outline from the synthesized cell
+area, with every flop counted at its scan twin's size, the macros and an
+estimate of the taps, at 66% utilization and a 2:1 aspect ratio. At two lanes
+this gives (14,433 + 7,479 + 118) / 0.66 = 33,377 um2 of core, 260.28 x
+127.98 um (474 rows), inside a die of 264.60 x 132.30 um with a 2.16 um
+margin. The outline is fixed at RTL freeze.
+
+The capture SRAMs stand side by side at the west edge, pins east towards the
+basis generator. The threshold SRAMs sit east of them at the north and south
+edges. Band 0's banks form a row along the north edge and band 1's along the
+south edge. Each lane's banks stand in back-to-back pairs centred in its
+column, pins facing the channels between the pairs, and the hub column in the
+middle of the strip stays free of banks.
+
+The grid has M1 and M2 followpin rails and M9 straps, which are the block's
+supply pins, with via stacks from M2 to M9. M8 carries only the landings of
+those stacks: an M8 strap runs parallel to the rails and cuts the other net's
+stacks off the rails under it. The strap pitch is derived from the current.
+The block draws about 42 mW in the SRAMs (16 x 2.0 + 2 x 4.5 + 2 x 0.4) and an
+estimated 45 mW in the cells, about 138 mA per rail at 0.63 V, against a
+budget of 18.9 mV (3%). Straps 0.8 um wide at 6.48 um per net keep the rail
+drop near 0.1 mV between stacks and each stack near 0.1 mV. The pitch is set
+by the macros: every SRAM's M4 supply pins must be crossed by a strap of each
+net, and the narrowest, the 8.36 um register file, needs a pitch below 7.5 um.
 
 Scan
 ----
