@@ -1,13 +1,13 @@
 Back end on the first full placements
 =====================================
 
-We ran the back-end stages on two placements of the full design, both with
-four threads. On the current one (19,127 flops, 20 SRAMs) the tree and the
+We ran the back-end stages on two placements, both with four threads. On
+the current one (``LANES`` = 2, 19,127 flops, 20 SRAMs) the tree and the
 routing ran through, and the ECO stage stopped because detailed routing left
-markers at the register-file banks. An earlier placement (24,492 flops)
-showed the same markers. There we moved the mirrored banks 44 nm east on a
-copy of the tree database, routed again without a marker, and ran the ECO,
-final, GDS and view stages and the checks to the end.
+markers at the register-file banks. An earlier placement (``LANES`` = 4,
+24,492 flops) showed the same markers. There we moved the mirrored banks
+44 nm east on a copy of the tree database, routed again without a marker,
+and ran the ECO, final, GDS and view stages and the checks to the end.
 
 Clock tree
 ----------

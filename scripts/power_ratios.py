@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+LIMITS = {"idle": 0.15, "quarter": 0.40}
+SUSTAINED = "workload"
+LENGTH = re.compile(r"^(\w+): \d+ core cycles, \d+ ring cycles, ([\d.]+) us$", re.M)
+FIGURE = re.compile(r"^FIGURE (\w+) (\d+)$", re.M)
+
+
+CLOCK_GATE = """// Clock gate: the enable is latched while the clock is low.
+module {name} (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable;
+  always_latch
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+
+DUMP = """`timescale 1ns/1ps
+// Bench wrapper that dumps the design's activity for a window of the run.
+module power_dump;
+  dpd_adapter_tb bench ();
+  string file = "activity.vcd";
+  longint start_ns = 0;
+  longint length_ns = 2000;
+  initial begin
+    void'($value$plusargs("vcd=%s", file));
+    void'($value$plusargs("dump_start_ns=%d", start_ns));
+    void'($value$plusargs("dump_ns=%d", length_ns));
+    #(start_ns);
+    $dumpfile(file);
+    $dumpvars(0, bench.dut);
+    #(length_ns);
+    $dumpoff;
+  end
+endmodule
+"""
+
+
+def write_gate_files(args, work):
+    """Cell models, clock gate and wrapper, and the file list of the bench on the netlist."""
+    work.mkdir(parents=True, exist_ok=True)
+    reads = "; ".join(f"read_liberty -ignore_miss_func {lib}" for lib in args.libs)
+    written = work / "cells_liberty.v"
+    status = subprocess.run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {written}"],
+                            stdout=open(work / "cells.log", "w"), stderr=subprocess.STDOUT).returncode
+    if status != 0:
+        sys.exit(f"power_ratios: cell models failed, see {work / 'cells.log'}")
+    models = work / "cells.v"
+    models.write_text(re.sub(r"^(\s*)reg (\w+);", r"\1reg \2 = 1'b0;", written.read_text(), flags=re.M))
+    gates = work / "clock_gates.sv"
+    gates.write_text("".join(CLOCK_GATE.format(name=f"ICGx1_ASAP7_75t_{vt}") for vt in ("R", "L", "SL")))
+    dump = work / "power_dump.sv"
+    dump.write_text(DUMP)
+    files = Path(args.gate_files)
+    files.parent.mkdir(parents=True, exist_ok=True)
+    files.write_text("\n".join([str(models), str(gates), *args.macro_models, args.netlist, "-Itb", *args.bench, str(dump)]) + "\n")
+
+
+def run(command, log, env=None):
+    with open(log, "w") as out:
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env, shell=isinstance(command, str)).returncode
+    text = Path(log).read_text()
+    passed = status == 0 and "BENCH FAIL" not in text and "%Error" not in text
+    return passed, text
+
+
+def bench_passed(text):
+    lines = text.splitlines()
+    return "BENCH PASS" in lines and not any(line.startswith(("BENCH FAIL", "ERROR")) for line in lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="final netlist")
+    parser.add_argument("--libs", nargs="+", required=True, help="typical Liberty of the cells")
+    parser.add_argument("--macro-models", nargs="+", required=True)
+    parser.add_argument("--bench", nargs="+", default=["tb/dpd_adapter_tb.sv"])
+    parser.add_argument("--gate-files", required=True, help="file list that the netlist simulation reads")
+    parser.add_argument("--gate-sim", required=True, help="command line of the netlist simulation")
+    parser.add_argument("--window-ns", type=int, default=2000, help="longest activity window")
+    parser.add_argument("--period-ns", default="0.851")
+    parser.add_argument("--tests", nargs="+", default=["workload", "quarter", "idle"])
+    parser.add_argument("--out", required=True, help="folder for logs, activity and figures")
+    parser.add_argument("--pnr", required=True, help="command line of the power session")
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--scope", default="power_dump/bench/dut")
+    parser.add_argument("--keep", action="store_true", help="keep the activity files")
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # RUN LENGTHS AND ACTIVITY
+    # Each test runs twice on the netlist: once to learn its length, then
+    # with the activity dumped for a window that starts halfway through the
+    # training (the bench's train_from_ns and train_to_ns), or halfway
+    # through the run where it prints none, so that reset, configuration and
+    # the first block stay out of the figures. The cell models' state starts at zero, as in a two-state
+    # simulator, so that flops without a reset hold no unknown value.
+    write_gate_files(args, out / "gate")
+    for test in args.tests:
+        command = f"{args.gate_sim} +test={test} +period_ns={args.period_ns} +dump_start_ns={1 << 60}"
+        passed, text = run(command, out / f"{test}.length.log")
+        found = {name: float(us) for name, us in LENGTH.findall(text)}
+        if not passed or not bench_passed(text) or test not in found:
+            sys.exit(f"power_ratios: the netlist run of {test} failed or printed no length, see {out / test}.length.log")
+        figures = {name: int(value) for name, value in FIGURE.findall(text)}
+        begin_ns = figures.get("train_from_ns", 0)
+        end_ns = figures.get("train_to_ns", int(found[test] * 1000))
+        start_ns = (begin_ns + end_ns) // 2
+        length_ns = min(args.window_ns, end_ns - start_ns)
+        vcd = out / f"{test}.vcd"
+        vcd.unlink(missing_ok=True)
+        command = (f"{args.gate_sim} +test={test} +period_ns={args.period_ns} +vcd={vcd} "
+                   f"+dump_start_ns={start_ns} +dump_ns={length_ns}")
+        passed, text = run(command, out / f"{test}.gate.log")
+        if not passed or not bench_passed(text) or not vcd.is_file():
+            sys.exit(f"power_ratios: the netlist run of {test} failed, see {out / test}.gate.log")
+        print(f"power_ratios: {test} runs {found[test]:.3f} us, activity from {start_ns} ns for {length_ns} ns")
+
+    # POWER
+    figures = out / "power.txt"
+    figures.unlink(missing_ok=True)
+    env = dict(os.environ, INPUT_DB=args.db, SPEF=args.spef, CORNERS="typical", STAGE_DIR=str(out),
+               POWER_DIR=str(out), POWER_TESTS=" ".join(args.tests), POWER_OUT=str(figures), ACTIVITY_SCOPE=args.scope)
+    status = subprocess.run(args.pnr, shell=True, env=env, stdout=open(out / "power.log", "w"), stderr=subprocess.STDOUT).returncode
+    if not args.keep:
+        for test in args.tests:
+            (out / f"{test}.vcd").unlink(missing_ok=True)
+    if status != 0 or not figures.is_file():
+        sys.exit(f"power_ratios: the power session failed, see {out / 'power.log'}")
+    cells = {}
+    for line in figures.read_text().splitlines():
+        test, cell_watts, _, _ = line.split()
+        cells[test] = float(cell_watts)
+    if SUSTAINED not in cells or cells[SUSTAINED] <= 0:
+        sys.exit("power_ratios: no power for the sustained workload")
+
+    # RATIOS
+    failed = False
+    lines = [f"{test} {1000 * watts:.3f} mW" for test, watts in cells.items()]
+    for test, limit in LIMITS.items():
+        if test not in cells:
+            sys.exit(f"power_ratios: no power for {test}")
+        ratio = cells[test] / cells[SUSTAINED]
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        lines.append(f"{test}/{SUSTAINED} {100 * ratio:.1f} % (limit {100 * limit:.0f} %) {verdict}")
+    lines.append(f"power_ratios: {'FAIL' if failed else 'PASS'}")
+    (out / "ratios.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,18 @@
+# LAYOUT CHECK SCRIPTS
+# Each script passes its clean case and fails its faulty one.
+
+BACKEND_CASES := tests/cases
+
+.PHONY: unit unit-backend
+
+unit: unit-backend
+
+unit-backend:
+	python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/clean --pending /dev/null > /dev/null
+	! python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/faults --pending /dev/null > /dev/null
+	python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/faults --pending $(BACKEND_CASES)/flow_reports/faults_pending > /dev/null
+	! python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/clean --pending $(BACKEND_CASES)/flow_reports/faults_pending > /dev/null
+	! python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/none --pending /dev/null > /dev/null
+	python3 scripts/check_cells.py $(BACKEND_CASES)/cells/gated.v > /dev/null
+	! python3 scripts/check_cells.py $(BACKEND_CASES)/cells/ungated.v > /dev/null
+	@echo "unit-backend: PASS"
