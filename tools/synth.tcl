@@ -43,8 +43,10 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # BUILD
-synthesize
+# The stages and hints let the equivalence check follow the clock gating.
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/dpd_adapter.v
+write_hints $out_dir/hints
 write_netlist $out_dir/dpd_adapter_hier.v
 
 # REPORTS
