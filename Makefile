@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tools/equivalence.mk
 
 .PHONY: all function early checks ci signoff picture
 
@@ -28,19 +29,30 @@ unit: unit-engine
 # FUNCTION
 # The sign-off command's own groups, run with their own output folder.
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-# PROJECT CHECKS
+# PROJECT CHECKS ON THE PLACED DESIGN
 checks: place
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACE_DEF)
 
 # CONTINUOUS INTEGRATION
-ci: model function unit route equivalence early checks
-	python3 scripts/check_flow.py --pending signoff/pending --reports build/flow
+# The flow runs at full size through detailed routing; the routed netlist is
+# then proved equal to the RTL.
+ci:
+	$(MAKE) model
+	$(MAKE) function
+	$(MAKE) unit
+	$(MAKE) xcheck
+	$(MAKE) checks
+	$(MAKE) scan-check
+	$(MAKE) early
+	$(MAKE) route
+	$(MAKE) check-route
+	$(MAKE) equivalence
 
 # FULL SIGN-OFF
 signoff: all
