@@ -2,12 +2,13 @@
 
 from dataclasses import dataclass, field
 
-from dpd_model import ADDR_FLOOR, ADDR_LAMBDA, ADDR_SET, ADDR_THRESHOLD, ADDR_THROTTLE
+from dpd_model import ADDR_CTRL, ADDR_FLOOR, ADDR_LAMBDA, ADDR_SET, ADDR_THRESHOLD, ADDR_THROTTLE
 from dpd_signals import BLOCK, Stimulus, pack_beats, stress_signals
 
 
 LAMBDA_0999 = 32735
 LAMBDA_098 = 32113
+LAMBDA_ONE = 32768
 CHANGE_SAMPLE = 6
 
 # Envelope thresholds (unsigned Q1.16), words 0 to 5 of a set
@@ -16,6 +17,9 @@ SET0 = ([2500, 5000, 7500, 10000, 13000, 16500],
 SET1 = ([1500, 4000, 6500, 9000, 12000, 15000],
         [1700, 4200, 6600, 9100, 12100, 14800])
 UNUSED_BITS = 0x5A3
+
+# Above every envelope magnitude, which stays below 1.415
+UNEXCITED = 0x1FFFF
 
 
 @dataclass
@@ -28,6 +32,7 @@ class Case:
     schedule: list = field(default_factory=list)
     schedule_at: dict = field(default_factory=dict)
     coef_sets: int = 48
+    block2_sets: int = 0
     notes: str = ""
 
 
@@ -117,10 +122,48 @@ def saturation():
                       "blocks are given because the saturations fall late in each block")
 
 
+def unity():
+    x, y = workload_signals()
+    registers = []
+    for band in (0, 1):
+        registers += threshold_writes(band, 0, SET0[band])
+    registers += control_writes(LAMBDA_ONE)
+    return Case("unity", registers, beats_of(x, y), 1, LAMBDA_ONE, coef_sets=24,
+                notes="LAMBDA at its upper limit 1.0, so inv_lambda is exactly 2**17")
+
+
+def init_boundary():
+    x, y = workload_signals(blocks=2)
+    registers = []
+    for band in (0, 1):
+        registers += threshold_writes(band, 0, SET0[band])
+    registers += control_writes(LAMBDA_0999)
+    return Case("init_boundary", registers, beats_of(x, y), 2, LAMBDA_0999,
+                schedule=[(1, 0, ADDR_CTRL, 3)], coef_sets=12, block2_sets=12,
+                notes="INIT written after the last request of block 0 and taken before its "
+                      "last update ends, so P and w restart at block 1")
+
+
+def windup():
+    x, y = workload_signals()
+    registers = []
+    for band in (0, 1):
+        betas = [UNEXCITED, 1500, UNEXCITED, 3000, UNEXCITED, 4500]
+        registers += threshold_writes(band, 0, betas)
+    registers += control_writes(LAMBDA_098)
+    return Case("windup", registers, beats_of(x, y), 1, LAMBDA_098, coef_sets=240,
+                notes="slices 1, 3 and 5 never excited, so the diagonal of the odd rows grows "
+                      "by 1 / lambda an update and reaches the ceiling while every even row "
+                      "stays below it")
+
+
 CASES = {
     "workload": workload,
     "silent": silent,
     "saturation": saturation,
     "lambda_change": lambda_change,
     "threshold_change": threshold_change,
+    "unity": unity,
+    "init_boundary": init_boundary,
+    "windup": windup,
 }

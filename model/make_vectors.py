@@ -70,7 +70,8 @@ def write_case(root, name):
                 for site in record["saturations"]:
                     first.setdefault(site, record["count"])
 
-        adapter = run_case(case, stop_after=None if name == "silent" else case.coef_sets,
+        whole = name == "silent" or case.block2_sets > 0
+        adapter = run_case(case, stop_after=None if whole else case.coef_sets,
                            observers=[first_saturation])
         write_lines(os.path.join(folder, "coef.hex"), coef_lines(adapter, 0, case.coef_sets))
         extra["coef_files"] = "coef.hex"
@@ -81,6 +82,13 @@ def write_case(root, name):
         extra["coef_files"] += " coef_block2.hex"
         extra["block2_start"] = start
         extra["block2_sets"] = case.coef_sets
+
+    if case.block2_sets:
+        start = sum(1 for record in adapter.set_log if record[0] == 0)
+        write_lines(os.path.join(folder, "coef_block2.hex"), coef_lines(adapter, start, case.block2_sets))
+        extra["coef_files"] += " coef_block2.hex"
+        extra["block2_start"] = start
+        extra["block2_sets"] = case.block2_sets
 
     if name == "saturation":
         for site in SATURATION_SITES:

@@ -22,6 +22,8 @@ module dpd_adapter_tb;
   localparam int STATUS_RUNNING    = 1;
   localparam int STATUS_SILENT0    = 2;
   localparam int STATUS_SILENT1    = 3;
+  localparam int STATUS_CEILING0   = 4;
+  localparam int STATUS_CEILING1   = 5;
   localparam int STATUS_INIT_BUSY  = 6;
   localparam int STATUS_PENDING    = 7;
 
@@ -1353,12 +1355,76 @@ module dpd_adapter_tb;
       fail($sformatf("%s: the offsets landed %0d times at K and %0d times at K + 1", name, landed[0], landed[1]));
   endtask
 
+  // Training stops, and the core restarts on the registers of the loaded case.
+  task automatic restart_on_case();
+    compare_mode = COMPARE_NONE;
+    ring_write(ADDR_CTRL, 32'd0);
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_out_of_reset("the restart on a new case");
+    apply_registers();
+    check_control_registers();
+  endtask
+
+  // Training at LAMBDA = 1.0, the upper clipping limit, where inv_lambda is 2**17.
+  task automatic unity_case();
+    load_case("unity");
+    load_expected(0, "coef.hex");
+    restart_on_case();
+    start_compare(COMPARE_ONE);
+    ring_write(ADDR_CTRL, 32'd1);
+    wait_sets(expect_sets[0]);
+    $display("unity: %0d sets at LAMBDA = %0d matched %s", expect_sets[0], shadow[ADDR_LAMBDA], expect_name[0]);
+    stop_and_count();
+  endtask
+
+  // INIT AT A BLOCK BOUNDARY
+  // Half 1 is held back, so the sequencer is idle behind the last request of
+  // block 0 while its last update still runs. INIT is written then and must
+  // wait for that update to end, so block 1 trains from P = I and w = 0.
+  task automatic init_boundary_case();
+    logic [31:0] status;
+    int later_sets;
+    load_case("init_boundary");
+    load_expected(0, "coef.hex");
+    load_expected(1, "coef_block2.hex");
+    info_int("block2_start", split_start);
+    later_sets = expect_sets[1];
+    hold_beat = '{BEATS_PER_HALF, -1};
+    hold_until = '{1 << 30, 0};
+    restart_on_case();
+    start_compare(COMPARE_SPLIT);
+    ring_write(ADDR_CTRL, 32'd1);
+
+    wait_sets(split_start - 1);
+    ring_write(ADDR_CTRL, 32'd3);
+    if (set_count != split_start - 1)
+      fail($sformatf("INIT written after set %0d had left, not inside the last update of block 0", set_count));
+    wait_sets(split_start);
+    for (int i = 0; ; i++) begin
+      read_status(status);
+      if (!status[STATUS_INIT_BUSY] && !status[STATUS_PENDING])
+        break;
+      if (i == 20)
+        fail($sformatf("STATUS %08h long after INIT at the block boundary", status));
+    end
+    if (set_count != split_start)
+      fail($sformatf("%0d sets before half 1 was fed, %0d expected", set_count, split_start));
+
+    hold_until = '{0, 0};
+    wait_sets(split_start + later_sets);
+    hold_beat = '{-1, -1};
+    $display("init_boundary: %0d sets of block 1 after INIT matched %s", later_sets, expect_name[1]);
+    stop_and_count();
+  endtask
+
   task automatic test_control();
     power_on();
     read_lanes();
     control_case("lambda_change");
     control_case("threshold_change");
     stop_and_count();
+    unity_case();
+    init_boundary_case();
   endtask
 
   task automatic test_silent();
@@ -1411,6 +1477,25 @@ module dpd_adapter_tb;
     start_compare(COMPARE_ONE);
     ring_write(ADDR_CTRL, 32'd1);
     wait_sets(updates);
+    stop_and_count();
+    windup_case();
+  endtask
+
+  // WIND-UP OF THE ODD ROWS
+  // The odd rows, which lane 1 serves at two lanes, are never excited, and
+  // their diagonal reaches the ceiling while every even row stays below it.
+  task automatic windup_case();
+    logic [31:0] status;
+    load_case("windup");
+    load_expected(0, "coef.hex");
+    restart_on_case();
+    start_compare(COMPARE_ONE);
+    ring_write(ADDR_CTRL, 32'd1);
+    wait_sets(expect_sets[0]);
+    read_status(status);
+    if (!status[STATUS_CEILING0] && !status[STATUS_CEILING1])
+      fail($sformatf("STATUS %08h shows neither band at the ceiling after the wind-up", status));
+    $display("windup: %0d sets matched %s, STATUS %08h", expect_sets[0], expect_name[0], status);
     stop_and_count();
   endtask
 
