@@ -44,5 +44,40 @@ of 20 in control logic (bar 14). The survivors over all modules:
      - under analysis
 
 The earlier run at one lane (commit 847755a) passed both bars with 26 of 30 and
-16 of 20. Better tests for these survivors are the next work; the miss stands
-in ``signoff/pending`` until then.
+16 of 20.
+
+After the new tests
+-------------------
+
+Three model cases were added and run inside the existing bench runs
+(commit 2630cb9): ``unity`` trains at ``LAMBDA`` = 32768 and catches mutant
+4; ``init_boundary`` takes an INIT command during the last update of a block
+and catches the control mutant 101; ``windup`` leaves the odd rows
+unexcited at lambda = 0.98, so that lane 1's rows pass the ceiling first (set
+138 in the model), and fails against vectors made without the ceiling rule.
+``signoff run --only mutants`` then passed: 26 of 30 caught over all modules,
+16 of 20 in control logic (2 set aside), in 500 s. The bench runs take 4.9 s
+together.
+
+The survivors that remain change no port, for these reasons (worked through
+the RTL; no proof was run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason no output shows it
+   * - 5
+     - in lane 1 the row-0, column-0 entry is never on the diagonal, so the term is always 0
+   * - 12
+     - the lane gate closes only after 20 idle cycles, when every register behind it is settled; only power changes
+   * - 17
+     - the same word is written again one cycle later, and the second done pulse comes after the channel dropped valid
+   * - 21
+     - extra step 1 reads while idle touch only registers that the next update rewrites; only power changes
+   * - 91, 109
+     - the desired value is held between term-0 events, so the extra loads rewrite the same value
+   * - 93
+     - the shorter drain leaves the last ``w`` write to the first edge after the clock restarts, the edge on which the port reads entry 0
+   * - 105
+     - every update's own ``inv_valid`` reloads ``1 / lambda`` before step 5; the RTL assertion on its range would flag it, but mutant runs have no assertions
