@@ -21,9 +21,10 @@ reads the database of the one before and writes its own into
      - ``place/place.odb``
      - ``cts/cts.odb``, ``cts/dpd_adapter.def``
    * - ``route``
-     - ``flow/route.tcl``
+     - ``flow/route.tcl``, then ``flow/mode_check.tcl``
      - ``cts/cts.odb``
-     - ``route/route.odb``, ``route/dpd_adapter.def``
+     - ``route/route.odb``, ``route/dpd_adapter.def``, SPEF,
+       ``route/checks/``
    * - ``eco``
      - ``flow/eco.tcl``, twice
      - ``route/route.odb``
@@ -59,10 +60,13 @@ The port budgets of the SDC count from the mean register arrival, so the SDC
 is read again after the tree is built and whenever the parasitics change,
 with ``::clock_tree_built`` set. In the functional repair of every stage
 ``scan_en`` is left free, so that the scan paths between flops also get hold
-repair. The scan ports themselves are constrained only in the shift mode,
-so the ECO stage has a second pass that reads ``constraints/shift.sdc``
-alone and repairs hold there. Its buffers lie on scan paths, which the
-functional mode does not time.
+repair. The functional mode leaves the scan ports untimed, and the repair
+sessions take back the hold side of those false paths, so that the paths
+from ``scan_in`` to the first flop of each chain and from the last flop to
+``scan_out`` are repaired from the tree on. Without this they missed hold
+by up to 75 ps after routing. The ECO stage still has a second pass that
+reads ``constraints/shift.sdc`` alone and repairs hold there, for anything
+that only the shift mode shows.
 
 Clock tree
 ----------
@@ -110,6 +114,25 @@ nets within 50 um. Two rounds then measure each SRAM's arrival and feed it
 again from another net where it misses its target by more than 10 ps. The
 stage log lists every SRAM with its feeding net and its advance.
 
+Pin access at the banks
+-----------------------
+
+The register-file banks have their signal pins on M4 along one edge, each
+pin 24 nm wide at the macro boundary, and their own M4 supply pins start
+48 nm inside that edge. The router reaches a pin through a V4 on the M5 track
+that crosses it. The via's M4 enclosure reaches 23 nm to each side, so a via
+on a track that lies well inside the pin comes within spacing of the supply
+pin or the obstruction behind it. Whether that happens depends only on where
+the M5 tracks fall against the pin edge, which changed from bank to bank with
+the snap of the macro's x to the site grid. The floorplan therefore places
+each bank pair on the M5 track grid, which it reads from the database, at the
+phase that puts the pin centres of both banks of the pair as far from a track
+as one x allows. With the 48 nm pitch and a pair 16.72 um wide this is 16 nm
+past a track, with both pin centres 20 nm from the nearest track. The M9
+straps' via stacks in front of the pins, which were first suspected, made no
+difference once the phase was right (see the run record of the back end at
+two lanes).
+
 Routing
 -------
 
@@ -123,6 +146,12 @@ three thresholds go in before detailed routing, which then routes around
 them. The ASAP7 technology LEF states no antenna rules, and the kit has no
 diode cell, so the antenna check stops the stage if it ever finds a
 violation.
+
+After writing its database, the stage writes the layout checks and, where
+extraction accepts the layout, a SPEF and the functional timing into
+``route/checks/``. A second session (``flow/mode_check.tcl``) adds the shift
+mode from the same SPEF. A layout that extraction refuses gets no timing
+reports, so the project check cannot pass on it.
 
 ECO
 ---
@@ -207,10 +236,34 @@ Checks
      - idle over 15% or quarter rate over 40% of the sustained workload's
        standard-cell power
 
-``check_flow.py`` lets an item stand when ``signoff/pending`` lists it under
-a key of its own, without a colon (for example ``flow_setup_slack``), and
-fails on such a row once nothing under it is open. A report that is missing
-fails its check.
+``check_flow.py`` reads the checks of the stage that wrote them last, the
+routing stage or the final stage, so that it can run after ``make route``
+and does not read a final stage made from an older route. It lets an item
+stand when ``signoff/pending`` lists it under a key of its own, without a
+colon, and fails on such a row once nothing under it is open. A report that
+is missing fails its check.
+
+.. list-table:: Keys of ``check_flow.py``
+   :header-rows: 1
+
+   * - Key
+     - Fails on
+   * - ``flow_unconstrained``
+     - an endpoint that neither mode constrains
+   * - ``flow_constraint_match``
+     - an SDC line that matches nothing, in either mode's log
+   * - ``flow_macros``
+     - a macro outside the core, not fixed or overlapping another
+   * - ``flow_supplies``
+     - a supply pin on no supply net
+   * - ``flow_unrouted``
+     - a signal net with a driver and a load but no wires
+   * - ``flow_router_drc``
+     - a marker of the router's checker
+   * - ``flow_setup_slack``
+     - negative setup slack in either mode at either corner
+   * - ``flow_hold_slack``
+     - negative hold slack in either mode at either corner
 
 ``power_ratios.py`` runs each bench test (``workload``, ``quarter``,
 ``idle``) twice on the final netlist in the simulator: once to learn its
@@ -221,8 +274,13 @@ of the routed layout at the typical corner with the extracted parasitics.
 The netlist runs on cell models that Yosys writes from the typical Liberty,
 with a model of the clock gate, which Liberty does not describe. The models'
 state starts at zero, as in a two-state simulator, so that flops without a
-reset hold no unknown value.
+reset hold no unknown value. The words of copies of the macro models start
+at zero as well, because a scan chain that ends on an SRAM read register
+would otherwise show an unwritten word on ``scan_out``, which the RTL ties
+low and the bench counts as a fault.
 
 ``make unit-backend`` runs the two check scripts on the cases in
 ``tests/cases/flow_reports`` and ``tests/cases/cells``, a clean and a faulty
-one each, and fails unless each passes the first and fails the second.
+one each, and fails unless each passes the first and fails the second. The
+flow reports come as a final stage and as a routing stage alone, the state
+that continuous integration leaves.

@@ -14,6 +14,7 @@ VIEWS_DIR := $(FLOW_DIR)/views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 BACKEND_COMMON := flow/session.tcl flow/settings.tcl flow/backend.mk $(sort $(wildcard constraints/*.sdc))
+CHECK_SCRIPTS := flow/checks.tcl flow/mode_check.tcl
 FUNC_SDC := constraints/func.sdc
 
 CTS_DB := $(FLOW_DIR)/cts/cts.odb
@@ -62,11 +63,12 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha256
 
 # ROUTING: global route, repair, fill, detailed route, antenna check
 $(FLOW_DIR)/route/inputs.sha256: FORCE | $(CTS_DB)
-	@$(STAMP) $@ $(CTS_DB) flow/route.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(CTS_DB) flow/route.tcl $(CHECK_SCRIPTS) $(BACKEND_COMMON)
 
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha256
 	@rm -f $@
 	$(call backend_step,$(FLOW_DIR)/route,route,$(call backend_session,$(FLOW_DIR)/route,flow/route.tcl,$(CTS_DB)))
+	$(call backend_step,$(FLOW_DIR)/route,shift,$(call backend_session,$(FLOW_DIR)/route,flow/mode_check.tcl,$(ROUTE_DB),MODE_SDC=constraints/shift.sdc CHECK_MODE=shift SPEF=$(FLOW_DIR)/route/dpd_adapter.spef))
 
 # ECO: rounds of repair on extracted parasitics and router markers, in the
 # functional mode and then for hold in the shift mode
@@ -81,12 +83,12 @@ $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha256
 # FINAL: fill, checks, database, netlist, abstract, parasitics, SDC, then
 # the shift mode in a session of its own
 $(FLOW_DIR)/final/inputs.sha256: FORCE | $(ECO_DB)
-	@$(STAMP) $@ $(ECO_DB) flow/final.tcl $(BACKEND_COMMON)
+	@$(STAMP) $@ $(ECO_DB) flow/final.tcl $(CHECK_SCRIPTS) $(BACKEND_COMMON)
 
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha256
 	@rm -f $@
 	$(call backend_step,$(FLOW_DIR)/final,final,$(call backend_session,$(FLOW_DIR)/final,flow/final.tcl,$(ECO_DB),VIEWS_DIR=$(VIEWS_DIR)))
-	$(call backend_step,$(FLOW_DIR)/final,shift,STAGE_DIR=$(FLOW_DIR)/final INPUT_DB=$(FINAL_DB) MODE_SDC=constraints/shift.sdc CHECK_MODE=shift VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) $(call PNR_RUN,flow/final.tcl,$(THREADS)))
+	$(call backend_step,$(FLOW_DIR)/final,shift,$(call backend_session,$(FLOW_DIR)/final,flow/mode_check.tcl,$(FINAL_DB),MODE_SDC=constraints/shift.sdc CHECK_MODE=shift SPEF=$(FLOW_DIR)/final/dpd_adapter_slow.spef))
 
 $(FINAL_DEF): $(FINAL_DB)
 

@@ -157,6 +157,9 @@ if {$rounds == 0 && !$repaired_route} {
     foreach {from to} [list $::env(INPUT_DB) $stage_dir/eco.odb $::env(INPUT_DEF) $stage_dir/dpd_adapter.def] {
         if {[file normalize $from] ne [file normalize $to]} {
             file copy -force $from $to
+            # The copy keeps the source's time, older than the stage's
+            # stamp, and make would then redo the stage at every call.
+            file mtime $to [clock seconds]
         }
     }
 }

@@ -2,21 +2,7 @@ source [file join [file dirname [info script]] session.tcl]
 set_routing_layers -signal M2-M7 -clock $clock_layers
 set views_dir $::env(VIEWS_DIR)
 
-proc write_timing {file} {
-    set out [open $file w]
-    foreach corner $::corners {
-        puts $out [format "setup_wns %s %.2f" $corner [worst_slack -max -scene $corner]]
-        puts $out [format "hold_wns %s %.2f" $corner [worst_slack -min -scene $corner]]
-    }
-    puts $out [format "setup_tns %.2f" [total_negative_slack -max]]
-    puts $out [format "hold_tns %.2f" [total_negative_slack -min]]
-    puts $out "setup_violations [sta::endpoint_violation_count max]"
-    puts $out "hold_violations [sta::endpoint_violation_count min]"
-    puts $out "slew_violations [sta::max_slew_violation_count]"
-    puts $out "capacitance_violations [sta::max_capacitance_violation_count]"
-    puts $out "fanout_violations [sta::max_fanout_violation_count]"
-    close $out
-}
+source [file join [file dirname [info script]] checks.tcl]
 set checks_dir $stage_dir/checks
 
 # TIMING VIEW
@@ -35,82 +21,13 @@ if {[info exists ::env(VIEW_CORNER)]} {
     exit
 }
 
-# OTHER MODE
-# A mode other than the functional one is checked in a session of its own
-# on the final database and parasitics, with its SDC as sign-off reads it.
-if {[info exists ::env(CHECK_MODE)]} {
-    set mode $::env(CHECK_MODE)
-    foreach corner $corners {
-        read_spef -corner $corner $stage_dir/dpd_adapter_$corner.spef
-    }
-    read_constraints 1 0
-    check_setup -verbose -unconstrained_endpoints > $checks_dir/unconstrained_$mode.rpt
-    write_timing $checks_dir/timing_$mode.rpt
-    exit
-}
-
 # FILL
 # The ECO leaves its own fill in place. Any gap that remains is filled here.
 filler_placement $fill_masters
 global_connect
 
 # CHECKS
-file mkdir $checks_dir
-check_placement -verbose -report_file_name $checks_dir/placement.rpt
-drt::check_drc -output_file $checks_dir/drc.rpt
-check_antennas -report_file $checks_dir/antenna.rpt
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-
-# Macros must lie inside the core, on the placement grid, fixed and clear of
-# one another.
-set core [$block getCoreArea]
-set out [open $checks_dir/macros.rpt w]
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-foreach inst $macros {
-    set box [$inst getBBox]
-    set faults {}
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        lappend faults "status [$inst getPlacementStatus]"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend faults "outside the core"
-    }
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set second [$other getBBox]
-        if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
-            lappend faults "overlaps [$other getName]"
-        }
-    }
-    puts $out "macro [$inst getName] [expr {[llength $faults] ? "illegal: [join $faults {, }]" : "legal"}]"
-}
-close $out
-
-# Every supply pin of every instance must be on a supply net.
-set out [open $checks_dir/supplies.rpt w]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
-            puts $out "unconnected [$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-close $out
-
-# Every signal net with a driver and a load must have wires.
-set out [open $checks_dir/routing.rpt w]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        puts $out "unrouted [$net getName]"
-    }
-}
-close $out
+write_layout_checks $checks_dir
 
 # DATABASE
 # Written before extraction, which drops the router's patches.
@@ -151,8 +68,7 @@ close $out
 # TIMING
 # Setup and hold at both corners, with scan_en held low as in the
 # functional mode, then with it free as the flow repaired it.
-check_setup -verbose -unconstrained_endpoints > $checks_dir/unconstrained_func.rpt
-write_timing $checks_dir/timing_func.rpt
+write_mode_checks $checks_dir func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $stage_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $stage_dir/hold_paths.rpt
 report_clock_figures $stage_dir/clock.rpt

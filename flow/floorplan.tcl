@@ -186,6 +186,50 @@ foreach entry $thresholds {
 set bank_master [$db findMaster fakeregfile_128x64]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
+
+# Pair phase on the M5 tracks
+# The router reaches a bank's M4 pins through a V4 on the M5 track that
+# crosses the pin, and the via's M4 end then sits within spacing of the
+# macro's own M4 supply pins 48 nm inside the edge, unless the pin centre lies
+# well clear of every M5 track. The pair's x is therefore chosen on the M5
+# grid so that the pin centres of both banks lie as far from a track as one x
+# allows.
+set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_offset [um [lindex [$m5_grid getGridX] 0]]
+set m5_pitch [expr {[um [lindex [$m5_grid getGridX] 1]] - $m5_offset}]
+set pin_centre_sum 0.0
+set pin_count 0
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin [$mterm getBBox]
+    set pin_centre_sum [expr {$pin_centre_sum + [um [expr {([$pin xMin] + [$pin xMax]) / 2.0}]]}]
+    incr pin_count
+}
+set pin_centre [expr {$pin_centre_sum / $pin_count}]
+
+proc track_distance {x} {
+    set rest [expr {fmod($x - $::m5_offset, $::m5_pitch)}]
+    if {$rest < 0} {
+        set rest [expr {$rest + $::m5_pitch}]
+    }
+    return [expr {min($rest, $::m5_pitch - $rest)}]
+}
+
+set pair_phase 0.0
+set pair_clearance -1.0
+set grid_steps [expr {int(round($m5_pitch * $dbu))}]
+for {set step 0} {$step < $grid_steps} {incr step} {
+    set phase [expr {double($step) / $dbu}]
+    set left_pin [expr {$m5_offset + $phase + $pin_centre}]
+    set right_pin [expr {$m5_offset + $phase + 2 * $bank_width - $pin_centre}]
+    set clearance [expr {min([track_distance $left_pin], [track_distance $right_pin])}]
+    if {$clearance > $pair_clearance + 1e-9} {
+        set pair_clearance $clearance
+        set pair_phase $phase
+    }
+}
+puts "FLOORPLAN bank pairs at [format %.3f $pair_phase] um past an M5 track, pin centres [format %.3f $pair_clearance] um from the nearest track"
+
 set threshold_width [um [$threshold_master getWidth]]
 set strip_left [expr {max($core_left + $west_share * $core_width, $threshold_x + $threshold_width + $capture_channel)}]
 set strip_right [expr {$core_right - $east_share * $core_width}]
@@ -209,7 +253,8 @@ foreach entry $banks {
     set local [expr {$bank / $lanes}]
     set column_left [expr {$strip_left + $lane * $lane_pitch + ($lane >= $lanes / 2 ? $hub_gap : 0)}]
     set centre [expr {$column_left + ($local / 2 + 0.5) * $slot}]
-    set snapped [expr {round(($centre - $bank_width) / $site_width) * $site_width}]
+    set snapped [expr {$m5_offset + $pair_phase + round(($centre - $bank_width - $m5_offset - $pair_phase) / $m5_pitch) * $m5_pitch}]
+    set snapped [expr {round($snapped * $dbu) / double($dbu)}]
     if {$local % 2 == 0} {
         set x $snapped
         set orient [expr {$band == 0 ? "R0" : "MX"}]

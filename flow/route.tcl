@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+file delete -force $stage_dir/checks $stage_dir/dpd_adapter.spef
 
 # LAYERS
 # Signals stay on M2 to M7, since M1 carries the cells' own pins and rails.
@@ -54,3 +56,15 @@ if {$antenna_violations > 0} {
 
 write_db $stage_dir/route.odb
 write_def $stage_dir/dpd_adapter.def
+
+# CHECKS
+# The project check reads these after routing. Extraction refuses a layout
+# with shorts, and the timing reports are then left out, so that the check
+# fails rather than pass on estimates.
+write_layout_checks $stage_dir/checks
+if {[catch {extract_for_timing $stage_dir/dpd_adapter.spef} message]} {
+    file delete -force $stage_dir/dpd_adapter.spef
+    puts "ROUTE no parasitics: $message"
+} else {
+    write_mode_checks $stage_dir/checks func
+}

@@ -57,7 +57,9 @@ proc extract_for_timing {spef} {
 # CONSTRAINTS
 # The port budgets count from the mean register arrival, so the SDC is read
 # again whenever the tree or the parasitics change. scan_en is left free in
-# the flow so that shift paths get hold repair as well. Sign-off holds it by
+# the flow so that shift paths get hold repair as well. The scan ports, which
+# the functional mode leaves untimed, get their hold checks back for the same
+# reason, so that the chains meet hold by routing. Sign-off holds scan_en by
 # case analysis in each mode.
 proc read_constraints {{tree_built 1} {scan_free 1}} {
     set ::clock_tree_built $tree_built
@@ -67,6 +69,8 @@ proc read_constraints {{tree_built 1} {scan_free 1}} {
     }
     if {$scan_free} {
         unset_case_analysis [get_ports scan_en]
+        unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+        unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
     }
 }
 

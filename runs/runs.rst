@@ -47,3 +47,23 @@ in ``func`` mode unless the stage says otherwise.
      -
      - 14,911
      - ``placement_two_lanes.rst``
+   * - back end, 2 lanes, first routing
+     - d66a0cb
+     - routing (1,790 markers), ECO stopped
+     - -6.55 (estimate)
+     - -13.85
+     - -15.95 (estimate)
+     - 283 tracks
+     - 1,790
+     -
+     - ``backend_first_layout.rst``
+   * - back end, 2 lanes, banks on the M5 phase
+     - d66a0cb and the changes of the record
+     - views, power ratios failed
+     - +13.06
+     - 0
+     - +4.63 (shift)
+     - 255 tracks
+     - 0
+     - 23,930
+     - ``backend_two_lanes.rst``

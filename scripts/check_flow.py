@@ -5,7 +5,8 @@ import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
-SDC_LOGS = ("final.log", "shift.log")
+# Each stage that writes the checks, with the logs of its two mode sessions
+STAGES = {"route": ("route.log", "shift.log"), "final": ("final.log", "shift.log")}
 NO_MATCH = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)")
 
 
@@ -34,10 +35,10 @@ def unconstrained(checks):
     return sorted(found), None
 
 
-def constraint_matches(final):
+def constraint_matches(stage_dir):
     failures = []
-    for name in SDC_LOGS:
-        lines = read_lines(final / name)
+    for name in STAGES[stage_dir.name]:
+        lines = read_lines(stage_dir / name)
         if lines is None:
             return None, f"{name} is missing"
         failures += [f"{name}: {line.strip()}" for line in lines if NO_MATCH.search(line)]
@@ -76,6 +77,17 @@ def slacks(checks, kind):
     return failures, None
 
 
+def latest_stage(reports):
+    """The stage whose checks were written last, since a later routing run
+    makes the final stage's checks stale."""
+    written = {}
+    for stage in STAGES:
+        files = list((reports / stage / "checks").glob("*.rpt"))
+        if files:
+            written[stage] = max(path.stat().st_mtime for path in files)
+    return max(written, key=written.get) if written else "route"
+
+
 def pending_keys(path):
     keys = {}
     if path is None or not path.is_file():
@@ -92,12 +104,13 @@ def main():
     parser.add_argument("--reports", default="build/flow", help="the flow's build folder")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    final = Path(args.reports) / "final"
-    checks = final / "checks"
+    stage = Path(args.reports) / latest_stage(Path(args.reports))
+    checks = stage / "checks"
+    print(f"check_flow: reports of the {stage.name} stage")
 
     report = Report()
     report.add("flow_unconstrained", *unconstrained(checks))
-    report.add("flow_constraint_match", *constraint_matches(final))
+    report.add("flow_constraint_match", *constraint_matches(stage))
     report.add("flow_macros", *listed(checks / "macros.rpt", "illegal", least=1))
     report.add("flow_supplies", *listed(checks / "supplies.rpt", "unconnected"))
     report.add("flow_unrouted", *listed(checks / "routing.rpt", "unrouted"))

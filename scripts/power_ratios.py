@@ -54,13 +54,22 @@ def write_gate_files(args, work):
         sys.exit(f"power_ratios: cell models failed, see {work / 'cells.log'}")
     models = work / "cells.v"
     models.write_text(re.sub(r"^(\s*)reg (\w+);", r"\1reg \2 = 1'b0;", written.read_text(), flags=re.M))
+    # The macro models' words start at zero too: a chain that ends on a read
+    # register would otherwise show an unwritten word on scan_out, which the
+    # RTL ties low and the bench takes for a fault.
+    macros = []
+    for model in args.macro_models:
+        copy = work / Path(model).name
+        copy.write_text(re.sub(r"^(\s*logic\s*\[[^]]+\]\s*mem\s*\[[^]]+\])\s*;", r"\1 = '{default: '0};",
+                               Path(model).read_text(), flags=re.M))
+        macros.append(str(copy))
     gates = work / "clock_gates.sv"
     gates.write_text("".join(CLOCK_GATE.format(name=f"ICGx1_ASAP7_75t_{vt}") for vt in ("R", "L", "SL")))
     dump = work / "power_dump.sv"
     dump.write_text(DUMP)
     files = Path(args.gate_files)
     files.parent.mkdir(parents=True, exist_ok=True)
-    files.write_text("\n".join([str(models), str(gates), *args.macro_models, args.netlist, "-Itb", *args.bench, str(dump)]) + "\n")
+    files.write_text("\n".join([str(models), str(gates), *macros, args.netlist, "-Itb", *args.bench, str(dump)]) + "\n")
 
 
 def run(command, log, env=None):

@@ -13,6 +13,8 @@ unit-backend:
 	python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/faults --pending $(BACKEND_CASES)/flow_reports/faults_pending > /dev/null
 	! python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/clean --pending $(BACKEND_CASES)/flow_reports/faults_pending > /dev/null
 	! python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/none --pending /dev/null > /dev/null
+	python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/route_clean --pending /dev/null | grep -q '^check_flow: reports of the route stage'
+	! python3 scripts/check_flow.py --reports $(BACKEND_CASES)/flow_reports/route_faults --pending /dev/null > /dev/null
 	python3 scripts/check_cells.py $(BACKEND_CASES)/cells/gated.v > /dev/null
 	! python3 scripts/check_cells.py $(BACKEND_CASES)/cells/ungated.v > /dev/null
 	@echo "unit-backend: PASS"
