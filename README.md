@@ -11,46 +11,57 @@ ring on its own 100 MHz clock. The block is one flat level, `dpd_adapter`, on
 ASAP7 at 1.175 GHz, with two update lanes (`LANES = 2`), 20 SRAM macros, full
 scan and fine-grained clock gating.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of commit a9d4e79: capture SRAMs at the
+The picture is the routed design of commit 5620d73: capture SRAMs at the
 west edge, band 0's eight matrix banks along the north edge and band 1's
 along the south edge in back-to-back pairs, the hub column in the middle.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench, the constraints and the layout flow through placement are done
-and pass their checks at full size; the clock tree, routing, GDS and the full
-sign-off run are open. `signoff/pending` lists every known miss.
+The design is **not signed off**, and the RTL is not frozen yet. The RTL,
+the reference model, the testbench, the constraints and the layout flow run
+at full size from synthesis to GDS and the hand-off views. The router leaves
+no marker, the flow's own timing with extracted parasitics has no negative
+slack in either mode, and the routed netlist is proved equal to the RTL. The
+power ratios miss their limits, which needs an RTL change, and the full
+sign-off run is recorded in `runs/` with every miss in `signoff/pending`.
 
 | Area | State |
 |---|---|
-| Specification, interface notes, review table | done (`doc/`) |
+| Specification, interface notes, review table, integration notes | done (`doc/`) |
 | Reference model and its checks | done, `make model` |
-| RTL at full size, LANES = 2 | done |
+| RTL at full size, LANES = 2 | done; not frozen |
 | Testbench, 12 runs, bit-exact against the model | passes |
-| Coverage and mutants | pass the bars; surviving mutants are listed in `runs/` |
+| Coverage and mutants | pass (99.9% lines, 98.4% branches; 26 of 30 and 16 of 20 mutants) |
 | Constraints, both modes | `signoff run --early` passes on the placed design |
-| Floorplan, grid, scan swap and stitch, placement | done, floorplan check passes |
-| Clock tree, routing, ECO, GDS, hand-off views | open |
-| Full sign-off, power ratios, IR drop | open |
+| Floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, views | done |
+| Equivalence of the synthesized and routed netlists | proved |
+| Four-state reset check, scan shift check | pass on the RTL and the netlists |
+| Power ratios | open: idle 33.6%, quarter rate 45.4% |
+| Full sign-off | open: see `runs/` and `signoff/pending` |
 
 ## Targets and results
 
+Figures come from the flow's own reports of commit 5620d73 unless the source
+says otherwise; the sign-off command's figures are in `runs/`.
+
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, OCV 5% | 851 ps, setup uncertainty 26 ps | placed: no setup violation (estimate, before the clock tree) | placement, commit a9d4e79 |
-| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | testbench workload run, commit a9d4e79 |
-| Outline | 2:1, long edge east-west | die 264.6 x 132.3 um, core 260.3 x 128.0 um | floorplan, commit a9d4e79 |
-| Start utilization | 66% | 66.07% | floorplan, commit a9d4e79 |
-| Placed cells | about 85,000 | 85,748 (plus 3,348 taps, 20 macros) | placement, commit a9d4e79 |
-| SLVT share | at most 32% | 1.9% of synthesized cells | `scripts/check_cells.py`, synthesis, commit a9d4e79 |
-| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | `scripts/check_cells.py`, synthesis, commit a9d4e79 |
-| Static IR drop | 3% per rail | not run | |
-| Idle power / full load | at most 15% | not run | |
-| Quarter rate / full load | at most 40% | not run | |
-| Hold at FF, 8 ps uncertainty | no violation | not run | |
+| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps, uncertainty 26 ps | +13.1 ps worst slack | routed, extracted |
+| Hold in func at FF, 8 ps uncertainty | no violation | +5.0 ps | routed, extracted |
+| Shift mode, 10 ns, setup and hold | no violation | setup +412.6 ps, hold +4.6 ps | routed, extracted |
+| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | testbench workload run |
+| Outline | 2:1, long edge east-west | die 264.6 x 132.3 um, core 260.3 x 128.0 um | floorplan |
+| Start utilization | 66% | 66.07% | floorplan |
+| Placed cells | about 85,000 | 86,251 at placement, 96,691 in the final netlist | placement, final |
+| Router markers, overflow | none | 0 markers; no edge short of tracks | detailed and global route |
+| SLVT share | at most 32% | 12.6% | `scripts/check_cells.py`, final netlist |
+| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | `scripts/check_cells.py`, final netlist |
+| Clock tree, typical corner | slew at most 60 ps | 35.6 ps, spread 32.4 ps | final clock report |
+| Static IR drop | 3% per rail | see the sign-off record | sign-off |
+| Idle power / full load | at most 15% | 33.6% (fails) | `scripts/power_ratios.py`, 3.99 mW sustained |
+| Quarter rate / full load | at most 40% | 45.4% (fails) | `scripts/power_ratios.py` |
 
 SRAM timing views are typical only, so every figure that rests on them is an
 estimate; sign-off derates those instances by 10%.
