@@ -19,7 +19,7 @@ include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
 
-.PHONY: all function early checks ci signoff picture
+.PHONY: all unit function early checks check-route ci signoff picture
 
 all: views
 
@@ -39,6 +39,12 @@ early: place
 checks: place
 	python3 scripts/check_floorplan.py --def $(FLOW_PLACE_DEF)
 
+# ROUTED LAYOUT CHECK
+# The route stage writes its own timing, wiring and supply reports, which the
+# check holds to the pending list.
+check-route: route
+	python3 scripts/check_flow.py --reports $(FLOW_DIR) --pending signoff/pending
+
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
 # then proved equal to the RTL.
@@ -55,8 +61,22 @@ ci:
 	$(MAKE) equivalence
 
 # FULL SIGN-OFF
-signoff: all
-	$(SIGNOFF) run $(CONFIG)
+# Every stage to the hand-off views, the sign-off command, and the project's
+# own checks on the final layout. Each runs even if one before it failed, and
+# the target fails at the end if any did.
+SIGNOFF_THREADS ?= 4
+signoff: views
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed sign-off"; \
+	$(MAKE) xcheck || failed="$$failed xcheck"; \
+	$(MAKE) xcheck-netlist NETLIST=$(FLOW_DIR)/final/dpd_adapter.v || failed="$$failed xcheck-netlist"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) scan-check || failed="$$failed scan-check"; \
+	$(MAKE) check-cells || failed="$$failed check-cells"; \
+	$(MAKE) power-ratios || failed="$$failed power-ratios"; \
+	$(MAKE) check-flow || failed="$$failed check-flow"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the latest layout and reduced in size.

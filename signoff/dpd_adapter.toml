@@ -39,3 +39,29 @@ reason = "scan flops and chains are added in the layout; functional mode holds s
 # POWER
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ctl_channel.dst_toggle", "u_ring.u_ctl_channel.src_toggle", "u_ring.u_stat_channel.dst_toggle", "u_ring.u_stat_channel.src_toggle", "u_ring.u_thr_channel.dst_toggle", "u_ring.u_thr_channel.src_toggle"]
+reason = "request and acknowledge toggles of the three handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset_at_core.stage1"]
+modes = ["func"]
+reason = "the ring reset port is asynchronous and enters a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset_at_ring.stage1"]
+modes = ["func"]
+reason = "the core reset port is asynchronous and enters a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ctl_channel.src_hold", "u_ring.u_thr_channel.src_hold", "u_ring.u_stat_channel.src_hold"]
+to = ["u_ring.u_ctl_channel.dst_data", "u_ring.u_thr_channel.dst_data", "u_ring.u_stat_channel.dst_data"]
+reason = "each word is held in its source register from the request toggle until the acknowledge returns, and the destination loads it only on the synchronized toggle"
