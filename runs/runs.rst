@@ -67,3 +67,13 @@ in ``func`` mode unless the stage says otherwise.
      - 0
      - 23,930
      - ``backend_two_lanes.rst``
+   * - full sign-off
+     - 5620d73
+     - sign-off: 25 checks pass; crossings, rtl, drc, record fail
+     - +13.5
+     - 0
+     - +5.7 (FF)
+     - 255 tracks
+     - 0 router, 3,909 M7.W.2 in the deck
+     - 16,354
+     - ``signoff_first.rst``

@@ -39,7 +39,7 @@ sign-off run is recorded in `runs/` with every miss in `signoff/pending`.
 | Equivalence of the synthesized and routed netlists | proved |
 | Four-state reset check, scan shift check | pass on the RTL and the netlists |
 | Power ratios | open: idle 33.6%, quarter rate 45.4% |
-| Full sign-off | open: see `runs/` and `signoff/pending` |
+| Full sign-off | first run recorded in `runs/signoff_first.rst`: 25 checks pass; crossings and rtl mended since, drc and record open |
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ says otherwise; the sign-off command's figures are in `runs/`.
 | SLVT share | at most 32% | 12.6% | `scripts/check_cells.py`, final netlist |
 | Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | `scripts/check_cells.py`, final netlist |
 | Clock tree, typical corner | slew at most 60 ps | 35.6 ps, spread 32.4 ps | final clock report |
-| Static IR drop | 3% per rail | see the sign-off record | sign-off |
+| Static IR drop | 3% per rail | 1.74% (12.2 mV) | sign-off, commit 5620d73 |
 | Idle power / full load | at most 15% | 33.6% (fails) | `scripts/power_ratios.py`, 3.99 mW sustained |
 | Quarter rate / full load | at most 40% | 45.4% (fails) | `scripts/power_ratios.py` |
 
