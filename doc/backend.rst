@@ -267,10 +267,17 @@ is missing fails its check.
 
 ``power_ratios.py`` runs each bench test (``workload``, ``quarter``,
 ``idle``) twice on the final netlist in the simulator: once to learn its
-length, then with the activity dumped for 2 us from the middle of the
-training window that the bench prints (``train_from_ns``, ``train_to_ns``),
-or from the middle of the run where it prints none. It then takes the power
-of the routed layout at the typical corner with the extracted parasitics.
+length, then with the activity dumped from the middle of the training
+window that the bench prints (``train_from_ns``, ``train_to_ns``), or from
+the middle of the run where it prints none. Where the bench prints the
+interval between coefficient sets (``update_cycles``, ``quarter_cycles``),
+the window is the largest whole number of intervals within 4.5 us (8 of 617
+cycles sustained, 2 of 2,576 at quarter rate), so that it holds the same
+share of update and wait whatever its phase; idle takes 4.5 us. It then takes
+the power of the routed layout at the typical corner with the extracted
+parasitics, reading only the window of each dump: the dump's times count
+from the start of the run, and activity taken over the whole time axis is
+diluted by the time before the window.
 The netlist runs on cell models that Yosys writes from the typical Liberty,
 with a model of the clock gate, which Liberty does not describe. The models'
 state starts at zero, as in a two-state simulator, so that flops without a
@@ -279,8 +286,10 @@ at zero as well, because a scan chain that ends on an SRAM read register
 would otherwise show an unwritten word on ``scan_out``, which the RTL ties
 low and the bench counts as a fault.
 
-``make unit-backend`` runs the two check scripts on the cases in
-``tests/cases/flow_reports`` and ``tests/cases/cells``, a clean and a faulty
-one each, and fails unless each passes the first and fails the second. The
-flow reports come as a final stage and as a routing stage alone, the state
-that continuous integration leaves.
+``make unit-backend`` runs the check scripts on the cases in
+``tests/cases/flow_reports``, ``tests/cases/cells`` and
+``tests/cases/power``, clean and faulty ones, and fails unless each passes
+the clean case and fails each faulty one. The flow reports come as a final
+stage and as a routing stage alone, the state that continuous integration
+leaves. The power cases are figures files judged by ``power_ratios.py
+--figures``, without the netlist runs.

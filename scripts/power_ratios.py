@@ -72,6 +72,21 @@ def write_gate_files(args, work):
     files.write_text("\n".join([str(models), str(gates), *macros, args.netlist, "-Itb", *args.bench, str(dump)]) + "\n")
 
 
+def vcd_steps_per_ns(vcd):
+    """Time steps of the dump per nanosecond, from its $timescale."""
+    units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+    head = ""
+    with open(vcd) as dump:
+        for line in dump:
+            head += line
+            if "$enddefinitions" in line or len(head) > 1 << 20:
+                break
+    found = re.search(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end", head)
+    if not found:
+        sys.exit(f"power_ratios: no $timescale in {vcd}")
+    return 1.0 / (int(found.group(1)) * units[found.group(2)])
+
+
 def run(command, log, env=None):
     with open(log, "w") as out:
         status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=env, shell=isinstance(command, str)).returncode
@@ -87,22 +102,29 @@ def bench_passed(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--libs", nargs="+", required=True, help="typical Liberty of the cells")
-    parser.add_argument("--macro-models", nargs="+", required=True)
+    parser.add_argument("--figures", help="judge this figures file (test, cell, macro and total watts) alone")
+    parser.add_argument("--netlist", help="final netlist")
+    parser.add_argument("--libs", nargs="+", help="typical Liberty of the cells")
+    parser.add_argument("--macro-models", nargs="+")
     parser.add_argument("--bench", nargs="+", default=["tb/dpd_adapter_tb.sv"])
-    parser.add_argument("--gate-files", required=True, help="file list that the netlist simulation reads")
-    parser.add_argument("--gate-sim", required=True, help="command line of the netlist simulation")
-    parser.add_argument("--window-ns", type=int, default=2000, help="longest activity window")
+    parser.add_argument("--gate-files", help="file list that the netlist simulation reads")
+    parser.add_argument("--gate-sim", help="command line of the netlist simulation")
+    parser.add_argument("--window-ns", type=int, default=4500, help="activity window; the whole intervals that fit in it")
     parser.add_argument("--period-ns", default="0.851")
     parser.add_argument("--tests", nargs="+", default=["workload", "quarter", "idle"])
-    parser.add_argument("--out", required=True, help="folder for logs, activity and figures")
-    parser.add_argument("--pnr", required=True, help="command line of the power session")
-    parser.add_argument("--db", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--out", help="folder for logs, activity and figures")
+    parser.add_argument("--pnr", help="command line of the power session")
+    parser.add_argument("--db")
+    parser.add_argument("--spef")
     parser.add_argument("--scope", default="power_dump/bench/dut")
     parser.add_argument("--keep", action="store_true", help="keep the activity files")
     args = parser.parse_args()
+    if args.figures:
+        sys.exit(judge(args.figures, None))
+    missing = [name for name in ("netlist", "libs", "macro_models", "gate_files", "gate_sim", "out", "pnr", "db", "spef")
+               if not getattr(args, name)]
+    if missing:
+        parser.error("needed without --figures: " + ", ".join("--" + name.replace("_", "-") for name in missing))
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -111,9 +133,14 @@ def main():
     # with the activity dumped for a window that starts halfway through the
     # training (the bench's train_from_ns and train_to_ns), or halfway
     # through the run where it prints none, so that reset, configuration and
-    # the first block stay out of the figures. The cell models' state starts at zero, as in a two-state
-    # simulator, so that flops without a reset hold no unknown value.
+    # the first block stay out of the figures. Where the bench prints the
+    # interval between coefficient sets (update_cycles, quarter_cycles), the
+    # window spans a whole number of intervals, so that it holds the same
+    # share of update and wait whatever its phase. The cell models' state
+    # starts at zero, as in a two-state simulator, so that flops without a
+    # reset hold no unknown value.
     write_gate_files(args, out / "gate")
+    windows = {}
     for test in args.tests:
         command = f"{args.gate_sim} +test={test} +period_ns={args.period_ns} +dump_start_ns={1 << 60}"
         passed, text = run(command, out / f"{test}.length.log")
@@ -125,6 +152,13 @@ def main():
         end_ns = figures.get("train_to_ns", int(found[test] * 1000))
         start_ns = (begin_ns + end_ns) // 2
         length_ns = min(args.window_ns, end_ns - start_ns)
+        interval = figures.get("quarter_cycles", figures.get("update_cycles"))
+        if interval:
+            interval_ns = interval * float(args.period_ns)
+            count = max(1, int(args.window_ns // interval_ns))
+            length_ns = int(round(count * interval_ns))
+            if start_ns + length_ns > end_ns:
+                sys.exit(f"power_ratios: {count} intervals of {test} do not fit in its training window")
         vcd = out / f"{test}.vcd"
         vcd.unlink(missing_ok=True)
         command = (f"{args.gate_sim} +test={test} +period_ns={args.period_ns} +vcd={vcd} "
@@ -132,23 +166,37 @@ def main():
         passed, text = run(command, out / f"{test}.gate.log")
         if not passed or not bench_passed(text) or not vcd.is_file():
             sys.exit(f"power_ratios: the netlist run of {test} failed, see {out / test}.gate.log")
+        # The dump's times count from the start of the run, so the power
+        # session reads only the window; activity over the whole time axis
+        # would be diluted by the undumped time before it.
+        steps_per_ns = vcd_steps_per_ns(vcd)
+        windows[test] = (int(start_ns * steps_per_ns), int((start_ns + length_ns) * steps_per_ns))
         print(f"power_ratios: {test} runs {found[test]:.3f} us, activity from {start_ns} ns for {length_ns} ns")
 
     # POWER
     figures = out / "power.txt"
     figures.unlink(missing_ok=True)
     env = dict(os.environ, INPUT_DB=args.db, SPEF=args.spef, CORNERS="typical", STAGE_DIR=str(out),
-               POWER_DIR=str(out), POWER_TESTS=" ".join(args.tests), POWER_OUT=str(figures), ACTIVITY_SCOPE=args.scope)
+               POWER_DIR=str(out), POWER_TESTS=" ".join(args.tests), POWER_OUT=str(figures), ACTIVITY_SCOPE=args.scope,
+               POWER_WINDOWS=" ".join(f"{test} {begin} {end}" for test, (begin, end) in windows.items()))
     status = subprocess.run(args.pnr, shell=True, env=env, stdout=open(out / "power.log", "w"), stderr=subprocess.STDOUT).returncode
     if not args.keep:
         for test in args.tests:
             (out / f"{test}.vcd").unlink(missing_ok=True)
     if status != 0 or not figures.is_file():
         sys.exit(f"power_ratios: the power session failed, see {out / 'power.log'}")
+    sys.exit(judge(figures, out / "ratios.txt"))
+
+
+def judge(figures, report):
+    """Ratios of standard-cell power from the figures file; 1 if one is over its limit."""
     cells = {}
-    for line in figures.read_text().splitlines():
-        test, cell_watts, _, _ = line.split()
-        cells[test] = float(cell_watts)
+    for number, line in enumerate(Path(figures).read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"power_ratios: line {number} of {figures} is not 'test cells macros total'")
+        test, cell_watts = fields[0], float(fields[1])
+        cells[test] = cell_watts
     if SUSTAINED not in cells or cells[SUSTAINED] <= 0:
         sys.exit("power_ratios: no power for the sustained workload")
 
@@ -163,9 +211,10 @@ def main():
         failed |= verdict == "FAIL"
         lines.append(f"{test}/{SUSTAINED} {100 * ratio:.1f} % (limit {100 * limit:.0f} %) {verdict}")
     lines.append(f"power_ratios: {'FAIL' if failed else 'PASS'}")
-    (out / "ratios.txt").write_text("\n".join(lines) + "\n")
+    if report:
+        Path(report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    sys.exit(1 if failed else 0)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -13,8 +13,17 @@ proc group_power {text group} {
 }
 
 set out [open $::env(POWER_OUT) w]
+# Each test's window, in the dump's time steps: only that part is read, since
+# the dump's time axis starts at the beginning of the run.
+foreach {name begin end} $::env(POWER_WINDOWS) {
+    set window($name) [list $begin $end]
+}
 foreach test $::env(POWER_TESTS) {
-    read_vcd -scope $::env(ACTIVITY_SCOPE) [file join $::env(POWER_DIR) $test.vcd]
+    if {![info exists window($test)]} {
+        error "no activity window for $test"
+    }
+    lassign $window($test) begin end
+    read_vcd -scope $::env(ACTIVITY_SCOPE) -begin_time $begin -end_time $end [file join $::env(POWER_DIR) $test.vcd]
     with_output_to_variable text { report_power -digits 6 }
     puts $text
     set cells 0.0

@@ -745,10 +745,8 @@ module dpd_adapter_tb;
     wait_sets(updates / 2);
     check_running();
     wait_sets(updates);
-    if (!quarter) begin
-      $display("FIGURE train_from_ns %0d", train_from_ns);
-      $display("FIGURE train_to_ns %0d", longint'($realtime));
-    end
+    $display("FIGURE train_from_ns %0d", train_from_ns);
+    $display("FIGURE train_to_ns %0d", longint'($realtime));
 
     longest = 0;
     shortest = 1 << 30;
