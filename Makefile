@@ -65,9 +65,11 @@ ci:
 # own checks on the final layout. Each runs even if one before it failed, and
 # the target fails at the end if any did.
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: views
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) xcheck-netlist NETLIST=$(FLOW_DIR)/final/dpd_adapter.v || failed="$$failed xcheck-netlist"; \
 	$(MAKE) checks || failed="$$failed checks"; \

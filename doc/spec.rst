@@ -587,8 +587,19 @@ those stacks: an M8 strap runs parallel to the rails and cuts the other net's
 stacks off the rails under it. The strap pitch is derived from the current.
 The block draws about 42 mW in the SRAMs (16 x 2.0 + 2 x 4.5 + 2 x 0.4) and an
 estimated 45 mW in the cells, about 138 mA per rail at 0.63 V, against a
-budget of 18.9 mV (3%). Straps 0.8 um wide at 6.48 um per net keep the rail
-drop near 0.1 mV between stacks and each stack near 0.1 mV. The pitch is set
+budget of 18.9 mV (3%). Straps 0.68 um wide at 6.48 um per net keep the rail
+drop near 0.1 mV between stacks and each stack near 0.1 mV.
+
+The strap width is set by the widths of the via stacks' landings, which the
+design rules bound. With cuts at a 114 nm pitch, a strap holds
+(w - 40 nm) / 114 nm + 1 cuts of V8, rounded down, and each layer below takes
+the same count. Six cuts give landings of 5 x 114 + 32 = 602 nm on M7 (at
+most 640 nm, and not an even multiple of its 32 nm minimum width) and
+5 x 114 + 24 = 594 nm on M5 (not an even multiple of its 24 nm minimum).
+Seven cuts, from 0.8 um straps, leave 716 nm on M7, over its limit; five, from
+0.608 um straps, leave 480 nm on M5, twenty times its minimum width. Six cuts
+need a strap between 610 nm plus the enclosure and 724 nm; 0.68 um leaves
+35 nm of M9 enclosure each side. The pitch is set
 by the macros: every SRAM's M4 supply pins must be crossed by a strap of each
 net, and the narrowest, the 8.36 um register file, needs a pitch below 7.5 um.
 

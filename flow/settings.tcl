@@ -63,7 +63,10 @@ set pin_layer_vertical M5
 
 # POWER GRID
 set rail_width 0.018
-set strap_width 0.8
+# Six cuts of each via stack fit under a strap of this width, which leaves
+# landings of 602 nm on M7 and 594 nm on M5 (see the specification's
+# floorplan and grid section).
+set strap_width 0.68
 set strap_pitch 6.48
 set strap_offset 1.62
 set cut_pitch_stack 0.114
