@@ -131,7 +131,8 @@ def main():
     # RUN LENGTHS AND ACTIVITY
     # Each test runs twice on the netlist: once to learn its length, then
     # with the activity dumped for a window that starts halfway through the
-    # training (the bench's train_from_ns and train_to_ns), or halfway
+    # training (the bench's train_from_ns and train_to_ns, with the test's name
+    # in front for quarter rate), or halfway
     # through the run where it prints none, so that reset, configuration and
     # the first block stay out of the figures. Where the bench prints the
     # interval between coefficient sets (update_cycles, quarter_cycles), the
@@ -148,8 +149,8 @@ def main():
         if not passed or not bench_passed(text) or test not in found:
             sys.exit(f"power_ratios: the netlist run of {test} failed or printed no length, see {out / test}.length.log")
         figures = {name: int(value) for name, value in FIGURE.findall(text)}
-        begin_ns = figures.get("train_from_ns", 0)
-        end_ns = figures.get("train_to_ns", int(found[test] * 1000))
+        begin_ns = figures.get("train_from_ns", figures.get(f"{test}_train_from_ns", 0))
+        end_ns = figures.get("train_to_ns", figures.get(f"{test}_train_to_ns", int(found[test] * 1000)))
         start_ns = (begin_ns + end_ns) // 2
         length_ns = min(args.window_ns, end_ns - start_ns)
         interval = figures.get("quarter_cycles", figures.get("update_cycles"))

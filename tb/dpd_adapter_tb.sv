@@ -745,8 +745,10 @@ module dpd_adapter_tb;
     wait_sets(updates / 2);
     check_running();
     wait_sets(updates);
-    $display("FIGURE train_from_ns %0d", train_from_ns);
-    $display("FIGURE train_to_ns %0d", longint'($realtime));
+    // The quarter-rate run names its window apart, so that no figure comes
+    // from two runs.
+    $display("FIGURE %strain_from_ns %0d", quarter ? "quarter_" : "", train_from_ns);
+    $display("FIGURE %strain_to_ns %0d", quarter ? "quarter_" : "", longint'($realtime));
 
     longest = 0;
     shortest = 1 << 30;
