@@ -572,7 +572,11 @@ area, with every flop counted at its scan twin's size, the macros and an
 estimate of the taps, at 66% utilization and a 2:1 aspect ratio. At two lanes
 this gives (14,433 + 7,479 + 118) / 0.66 = 33,377 um2 of core, 260.28 x
 127.98 um (474 rows), inside a die of 264.60 x 132.30 um with a 2.16 um
-margin. The outline is fixed at RTL freeze.
+margin. Rounded to the site and row grid, the core is 33,311 um2 and the die
+35,007 um2, and the placed design starts at 66.19% utilization. This outline
+is frozen with the RTL: a later RTL change needs a reason from a report, a
+review or a failing test, and keeps the outline unless that reason says
+otherwise.
 
 The capture SRAMs stand side by side at the west edge, pins east towards the
 basis generator. The threshold SRAMs sit east of them at the north and south

@@ -77,3 +77,13 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 3,909 M7.W.2 in the deck
      - 16,354
      - ``signoff_first.rst``
+   * - recorded sign-off
+     - 3395311
+     - SIGNOFF PASS, 28 checks; own checks pass
+     - +17.7
+     - 0
+     - +4.8 (FF)
+     - 191 tracks, no edge short
+     - 0 router, 0 judged in the deck
+     - 16,336
+     - ``signoff_recorded.rst``
