@@ -45,8 +45,12 @@ hub, so the four copies chain along their north sides. ``clk``, ``rst_n``,
 clock tree starts.
 
 Signals use M1 to M7 only. The supply pins ``VDD`` and ``VSS`` are the M9
-straps; the top level connects to them from above. The block's own static
-drop is reported by sign-off against the 3% limit of the specification. At
+straps, 0.68 um wide and running north-south at a pitch of 6.48 um for each
+net. The first ``VSS`` strap is centred 1.62 um east of the core's west edge
+(x = 3.78 um in the die) and each ``VDD`` strap 3.24 um east of a ``VSS``
+strap. The top level connects to them from above. The block's own static drop is reported by
+sign-off against the 3% limit of the specification (1.66% on VDD and 1.04%
+on VSS in the recorded run, fed over all 40 pin shapes of each net). At
 the top, the block's drop adds to the drop of the chip grid above it, so the
 chip team must keep its own share below what remains.
 
