@@ -146,5 +146,9 @@ figures in ``runs/signoff.csv`` (the workload's window, 5,566 to 30,829 ns,
 as before, and the two new figures), and ``make power-ratios`` gave the same
 windows and figures as above. The layout is unchanged by this.
 
-Not run: the sign-off command's ``--release`` form, and any DRC window other
-than the 76 that the default seed draws.
+The deck runs on 76 of the die's 378 windows of 10 um. Two further draws on
+the same layout, ``signoff run --only drc --seed 2`` and ``--seed 3``,
+passed as well (715 and 711 s). How far the three draws overlap was not
+counted, so part of the die is still unchecked by the deck.
+
+Not run: the sign-off command's ``--release`` form.

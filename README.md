@@ -53,8 +53,9 @@ Open, and listed as weaknesses rather than misses: eight mutants survive
 each with the reason in `runs/function_two_lanes.rst` and no better test
 written yet; the saturation case cannot reach the t, u, P, g and w
 saturations; the rtl check rests 1,296 of its 55,866 compare points on random
-cycles (the equivalence proof covers them); DRC ran on the 76 windows of the
-default seed; the SRAM power and timing are those of their typical views.
+cycles (the equivalence proof covers them); DRC ran on 76 of the 378
+windows in each run (the recorded run's draw and the draws of seeds 2 and 3,
+all clean; their overlap was not counted); the SRAM power and timing are those of their typical views.
 The testbench's quarter-rate window figures were renamed after the run, and
 the bench figures were recorded again with `--only bench`.
 
