@@ -73,3 +73,7 @@ macro_mw.fakeram7_64x28 = 0.4
 figure = "update_cycles_over_bound"
 value = "bench_update_cycles - (1224 / bench_lanes + 32)"
 max = 0
+
+[[goal]]                       # outline fixed at RTL freeze: 264.6 x 132.3 um at 66% start utilization
+figure = "die_area_um2"
+max = 35007
