@@ -1,8 +1,9 @@
 # TESTBENCH
 # The kit's cell models give the instantiated clock-gate cell its behaviour.
+# The simulator's command line is SIM_RUN from tools/tools.mk, called with the
+# file list, the top module, the seed and the thread count.
 BENCH_TOP     := dpd_adapter_tb
 BENCH_FILES   := tb/dpd_adapter_tb.sv
-BENCH_HEADERS := tb/dpd_ring_host.svh
 BENCH_OUT     := build/tb
 BENCH_RTL     ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
 BENCH_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -11,65 +12,38 @@ BENCH_PERIOD  ?= 0.851
 BENCH_ARGS    ?=
 BENCH_SEED    ?= 1
 BENCH_THREADS ?= $(or $(THREADS),4)
+BENCH_TIMEOUT ?= 600
 
-BENCH_BIN := $(BENCH_OUT)/verilator/V$(BENCH_TOP)
-
-# A run passes when its last own line is BENCH PASS and nothing failed; the
-# simulator's closing report lines start with "- " and are skipped.
+# A run passes with exit status 0, BENCH PASS as the last line of its log and
+# no failure line, either the bench's own or one of the simulator's
+# (SIM_FAILED from tools/tools.mk).
 define bench_verdict
-if grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' $(1); then echo "FAIL"; \
-elif [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]; then echo "PASS"; \
+if [ $(2) -ne 0 ] || grep -q -e 'BENCH FAIL' $(SIM_FAILED) $(1); then echo "FAIL"; \
+elif [ "$$(tail -n 1 $(1))" = "BENCH PASS" ]; then echo "PASS"; \
 else echo "FAIL"; fi
 endef
 
-.PHONY: bench bench-build bench-sim
+.PHONY: bench
 
-bench-build: $(BENCH_BIN)
-
-$(BENCH_BIN): $(BENCH_FILES) $(BENCH_HEADERS) $(BENCH_RTL)
-	@mkdir -p $(BENCH_OUT)/verilator
-	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(BENCH_TOP) -Itb --Mdir $(BENCH_OUT)/verilator -o V$(BENCH_TOP) \
-	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/verilator.log 2>&1 \
-	  || { tail -n 30 $(BENCH_OUT)/verilator.log; exit 1; }
-
-bench: $(BENCH_BIN)
+bench:
+ifeq ($(and $(value SIM_RUN),$(value SIM_FAILED)),)
+	@echo "bench: SIM_RUN or SIM_FAILED is not defined (tools/tools.mk)"; exit 1
+else
+	@test -n "$(strip $(BENCH_TESTS))" || { echo "bench: no tests in BENCH_TESTS"; exit 1; }
+	@test -f "$(BENCH_CELLS)" || { echo "bench: kit cell models not found at $(BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(BENCH_OUT)/logs
+	@printf '%s\n' +incdir+tb $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/files.f
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_OUT)/logs/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) +test=$$test $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  timeout $(BENCH_TIMEOUT) $(call SIM_RUN,$(BENCH_OUT)/files.f,$(BENCH_TOP),$(BENCH_SEED),$(BENCH_THREADS)) \
+	    +test=$$test $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  verdict=$$($(call bench_verdict,$$log)); \
-	  [ $$status -eq 0 ] || verdict=FAIL; \
+	  verdict=$$($(call bench_verdict,$$log,$$status)); \
 	  printf '%-16s %s %6.2f s\n' $$test $$verdict $$seconds; \
-	  [ $$verdict = PASS ] || { failed=1; grep -m 1 'BENCH FAIL' $$log || tail -n 3 $$log; }; \
-	done; \
-	exit $$failed
-
-# The same runs in the four-state simulator, whose command line is SIM_RUN
-# from tools/tools.mk, called with the file list, the top module and the seed.
-
-bench-sim:
-ifndef SIM_RUN
-	@echo "bench-sim: SIM_RUN is not defined (tools/tools.mk)"; exit 1
-else
-	@mkdir -p $(BENCH_OUT)/sim
-	@printf '%s\n' +incdir+tb $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/sim/files.f
-	@failed=0; \
-	for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_OUT)/sim/$$test.log; \
-	  start=$$(date +%s.%N); \
-	  $(call SIM_RUN,$(BENCH_OUT)/sim/files.f,$(BENCH_TOP),$(BENCH_SEED)) \
-	    +test=$$test $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2> $$log.err; \
-	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  verdict=$$($(call bench_verdict,$$log)); \
-	  [ $$status -eq 0 ] || verdict=FAIL; \
-	  printf '%-16s %s %6.2f s\n' $$test $$verdict $$seconds; \
-	  [ $$verdict = PASS ] || { failed=1; grep -m 1 'BENCH FAIL' $$log || tail -n 3 $$log $$log.err; }; \
+	  [ $$verdict = PASS ] || { failed=1; echo "  status $$status, see $$log"; grep -m 3 -e 'BENCH FAIL' $(SIM_FAILED) $$log || tail -n 3 $$log; }; \
 	done; \
 	exit $$failed
 endif
