@@ -24,7 +24,7 @@ check_views_session = VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_FIGURES=$(CHECK_VI
 	$(call PNR_RUN,scripts/check_views.tcl,$(THREADS)) > $(CHECK_VIEWS_OUT)/$(1)_$(2).log 2>&1 \
 	|| { tail -n 5 $(CHECK_VIEWS_OUT)/$(1)_$(2).log; echo "check-views: $(1) session at $(2) failed"; exit 1; }
 
-.PHONY: check-views
+.PHONY: check-views check-views-faults
 
 # One session a corner for the views in a small top, and one a corner for
 # the routed block with the same corner's parasitics.
@@ -44,3 +44,24 @@ check-views:
 	python3 scripts/check_views.py check --lef $(CHECK_VIEWS_DIR)/dpd_adapter.lef --def $(CHECK_VIEWS_DEF) \
 		--corners $(CHECK_VIEWS_CORNERS) --figures $(CHECK_VIEWS_OUT) --flow-timing $(FLOW_DIR)/final \
 		--copies $(CHECK_VIEWS_COPIES) --report $(CHECK_VIEWS_OUT)/report.txt
+
+# CHECK OF THE CHECK
+# Each bad copy of the views must fail the check with its own message.
+CHECK_VIEWS_FAULTS := pin_moved strap_dropped obstruction_hole setup_edited output_edited missing_lib unparsed_line
+CHECK_VIEWS_FAULTS_DIR := build/checks/views_faults
+
+check-views-faults:
+	@rm -rf $(CHECK_VIEWS_FAULTS_DIR) && mkdir -p $(CHECK_VIEWS_FAULTS_DIR)
+	@failed=""; for fault in $(CHECK_VIEWS_FAULTS); do \
+		dir=$(CHECK_VIEWS_FAULTS_DIR)/$$fault; \
+		python3 tests/views/make_faults.py --views $(CHECK_VIEWS_DIR) --out $$dir/views $$fault || exit 1; \
+		if $(MAKE) --no-print-directory -f tests/views/views.mk check-views FLOW_DIR=$(FLOW_DIR) CHECK_VIEWS_DEF=$(CHECK_VIEWS_DEF) \
+			CHECK_VIEWS_DB=$(CHECK_VIEWS_DB) CHECK_VIEWS_DIR=$$dir/views CHECK_VIEWS_OUT=$$dir/check > $$dir/output.txt 2>&1; then \
+			echo "check-views-faults: $$fault passed the check"; failed="$$failed $$fault"; \
+		elif grep -E -f $$dir/views/expected.txt $$dir/output.txt > $$dir/found.txt; then \
+			echo "check-views-faults: $$fault failed as it must: $$(head -n 1 $$dir/found.txt)"; \
+		else \
+			tail -n 5 $$dir/output.txt; echo "check-views-faults: $$fault failed for another reason"; failed="$$failed $$fault"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views-faults: not caught as expected:$$failed"; exit 1; fi
