@@ -8,8 +8,8 @@ DBU = 1000
 CLOCK_PORTS = ("clk", "ring_clk")
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYER = "M9"
-# Arcs are printed to 0.01 ps. Between the points of the view's load axis
-# its tables are interpolated, which adds a few tenths of a ps.
+# On the recorded views every arc stayed within 0.75 ps of the block's own
+# timing. A real shift of a pin's timing is far larger.
 ARC_TOLERANCE = 1.0
 # The flow's own worst slacks are printed to 0.01 ps.
 WNS_TOLERANCE = 0.01
@@ -573,7 +573,7 @@ def check_timing(report, corner, view_path, block_path, flow_path, design, copie
 
     if not block:
         report.fail(f"{corner}: no timing figures from the block")
-    report.say(f"{'condition':<8} {'arc':<15} {'port':<16} {'edge':<5} {'view':>9} {'block':>9} {'diff':>7}  copies")
+    report.say(f"{'condition':<8} {'arc':<15} {'port':<16} {'edge':<5} {'view':>9} {'block':>9} {'diff':>7}  spread over copies")
     worst = defaultdict(float)
     for key in sorted(block):
         _, condition, arc, port, edge = key
