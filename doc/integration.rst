@@ -1,119 +1,458 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the four copies of
-``dpd_adapter`` on the die, one for each transmit chain. The ports and
-registers are in the Macquarie-DPD interface notes; the arithmetic and the
-schedule are in the Macquarie-DPD adapter specification.
+The chip places four copies of ``dpd_adapter``, one for each transmit chain.
+Each copy is a flat hard block of 264.60 x 132.30 um on ASAP7 with two
+clocks (``clk`` at 851 ps, ``ring_clk`` at 10 ns), two supply nets on M9 and
+391 signal pins on the die edges. The four copies share one register ring
+and are otherwise independent. The ports and registers are specified in the
+Macquarie-DPD interface notes, and the arithmetic, schedule and floorplan in
+the Macquarie-DPD adapter specification.
+
+Every figure below that a report gives is collected in the last section,
+`Recorded figures`_, with the run that gave it. The pin positions are in the
+Macquarie-DPD pin map, which is generated from the final DEF. These two are
+the places to refresh after a rebuild.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views/``:
+``make views`` writes the hand-off views into ``build/flow/views/``. The
+stages behind them are described in the Layout back end notes (Final stage
+and views).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - How it is made
    * - Layout
      - ``dpd_adapter.gds``
+     - the final DEF streamed by ``flow/gds.py`` with the platform's layer map,
+       and the cell layouts of the three thresholds merged in. The SRAMs are
+       empty cells.
    * - Abstract
      - ``dpd_adapter.lef``
-   * - Timing, one file a corner
-     - ``dpd_adapter_slow.lib``, ``dpd_adapter_typical.lib``, ``dpd_adapter_fast.lib``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the final stage. It
+       blocks M1 to M9 over the whole outline, so no top-level wire crosses
+       the block.
+   * - Timing
+     - ``dpd_adapter_slow.lib``, ``dpd_adapter_typical.lib``,
+       ``dpd_adapter_fast.lib``
+     - ``write_timing_model``, one session a corner with only that corner's
+       libraries loaded, from the hand-off SDC with its ``set_driving_cell``
+       lines removed (``final/view.sdc``)
    * - Netlist
      - ``dpd_adapter.v``
-   * - Parasitics, one file a corner
-     - ``dpd_adapter_<corner>.spef``
+     - ``write_verilog`` of the final database without fillers, decaps and
+       taps. The scan chains are in it.
+   * - Parasitics
+     - ``dpd_adapter_slow.spef``, ``dpd_adapter_typical.spef``,
+       ``dpd_adapter_fast.spef``
+     - one extraction with the kit's only set of rules, copied to each corner
    * - Constraints
-     - ``dpd_adapter.sdc`` (functional mode)
+     - ``dpd_adapter.sdc``
+     - ``write_sdc`` of the functional mode after the final stage, with the
+       port budgets resolved against this clock tree
 
-Each Liberty view is written in a session with only its own corner loaded, so
-the fast view carries fast clock-to-output delays. The SRAM timing inside the
-block rests on typical-only macro views, so every view is an estimate at the
-SRAM pins.
+A corner's view is written with that corner alone, because with several
+corners loaded the fast view would take the slow clock-to-output. The driving
+cell is left out because the model would otherwise count the port's driver
+into every arc. The top level gives its own drivers.
 
-Outline, pins and supplies
---------------------------
+The timing views and the SDC cover the functional mode only (``scan_en``
+held low). The shift mode has no timing view, and the scan ports are timed at
+the top from the netlist, the SPEF and the constraints of the shift mode
+(``constraints/shift.sdc``).
 
-The block is a 2:1 rectangle, long edge east-west. The capture ports sit on
-the west edge, facing the capture mux, and the coefficient port on the east
-edge towards the actuator. The ring ports sit on the north edge above the
-hub, so the four copies chain along their north sides. ``clk``, ``rst_n``,
-``scan_en`` and the scan ports sit on the south edge below the hub, where the
-clock tree starts.
+The Liberty arcs are counted from the block's ``clk`` and ``ring_clk`` pins
+and contain the block's clock tree. A top level that times the block with
+these views must not add the insertion delay again.
 
-Signals use M1 to M7 only. The supply pins ``VDD`` and ``VSS`` are the M9
-straps, 0.68 um wide and running north-south at a pitch of 6.48 um for each
-net. The first ``VSS`` strap is centred 1.62 um east of the core's west edge
-(x = 3.78 um in the die) and each ``VDD`` strap 3.24 um east of a ``VSS``
-strap. The top level connects to them from above. The block's own static drop is reported by
-sign-off against the 3% limit of the specification (1.66% on VDD and 1.04%
-on VSS in the recorded run, fed over all 40 pin shapes of each net). At
-the top, the block's drop adds to the drop of the chip grid above it, so the
-chip team must keep its own share below what remains.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The outline was fixed at RTL freeze and is derived in the specification
+(Floorplan and grid). The pins are placed by edge towards the units that
+they serve:
 
-``clk`` (851 ps) and ``ring_clk`` (10 ns) are asynchronous to each other, and
-the block has no path between them that needs a phase relation. Both resets
-are asynchronous, active low and synchronized inside the block. The minimum
-low times are 64 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for
-``ring_rst_n``. Either can be asserted alone: the ring keeps its registers
-through a core reset and sends them to the core again when the core reset
-ends.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``cap0_*``, ``cap1_*``, towards the capture mux
+     - M6
+   * - east
+     - ``coef_*``, towards the forward actuator
+     - M6
+   * - north
+     - ``ring_*``, in the middle of the edge above the hub
+     - M5
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, in the
+       middle of the edge below the hub
+     - M5
 
-The block was timed with these budgets at the outside of each port, against
-the mean clock arrival at the port registers:
+Both ring ports sit together in the middle of the north edge, so in a row of
+copies each link of the ring runs along the north side, about one block width
+long. Signals are routed on M2 to M7 inside the
+block. The positions of every pin are in the pin map (Signal pins).
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 0.68 um wide and running
+north-south at a pitch of 6.48 um for each net, 40 straps a net. The first
+``VSS`` strap is centred 1.62 um east of the core's west edge (x = 3.78 um
+in the die), and each ``VDD`` strap lies 3.24 um east of a ``VSS`` strap.
+The straps span the core from south to north (pin map, Supply pins). The
+top level connects to them from above M9. M8 holds only the landings of the via stacks
+down to the rails. The width and pitch are derived from the via stacks and
+the current in the specification (Floorplan and grid).
+
+Sign-off reports the block's own static drop with ideal supplies at every
+strap against the 3% limit. At the top, the block's drop adds to the drop of
+the chip grid above it, so the chip grid must stay within what remains of the
+3%.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other. Every path between
+them ends on a two-flop synchronizer or on a word held by a toggle
+handshake, so the top level needs no phase relation between them.
+
+``clk`` enters at the south edge below the hub. The tree starts with a root
+buffer at the pin, a trunk buffer at the centre of the core and one driver
+for each quadrant. ``ring_clk`` enters at the north edge and has a tree of
+its own (Layout back end, Clock tree).
+
+For balancing at the top, the block's clock insertion delay is the arrival
+at its registers after the clock pin. Two figures are recorded for each
+corner:
+
+* the latest arrival over every register (clock gates and SRAMs aside),
+  with the constraints' 5% late derate, from the views' sessions
+  (``build/flow/final/clock_<corner>.rpt``),
+* the mean arrival at the port registers, from sign-off. The port budgets
+  count from this time.
+
+The top-level tree must deliver the edge at the block's ``clk`` pin early by
+the mean port-register arrival, so that the block's port registers see it
+together with the top-level registers that talk to the ports. A tree builder
+at the top takes the block's ``clk`` pin as a sink with that insertion
+delay.
+
+Port budgets
+------------
+
+Each budget is the share of the period that lies outside the block. It
+counts from the mean clock arrival at the block's port registers of that
+clock (``at_mean_arrival`` in ``constraints/common.sdc``), not from the
+clock pin. The hand-off SDC resolves this as ``-reference_pin`` on the
+register nearest that mean. The budgets are the port limits of the sign-off
+configuration and are timed in the functional mode, apart from the scan
+ports:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input delay
-     - Output delay
+     - Input delay, min / max
+     - Output delay, min / max
      - Load
+     - Mode
    * - ``cap*``
-     - 340 ps
-     - 340 ps
+     - 0 / 340 ps
+     - 0 / 340 ps
      - 4 fF
+     - func
    * - ``coef_*``
-     - 425 ps
-     - 425 ps
+     - 0 / 425 ps
+     - 0 / 425 ps
      - 10 fF
-   * - ``ring_*``
-     - 5 ns
-     - 5 ns
+     - func
+   * - ``ring_in_*``, ``ring_out_*``
+     - 0 / 5 ns
+     - 0 / 5 ns
      - 4 fF
-   * - ``scan_*``, shift mode only
-     - 5 ns
-     - 5 ns
+     - func
+   * - ``scan_*``
+     - 0 / 5 ns
+     - 0 / 5 ns
      - 4 fF
+     - shift
 
-Inputs are timed as driven by ``BUFx2_ASAP7_75t_R``. The capture mux must
-raise ``cap0_tvalid`` and ``cap1_tvalid`` in the same cycle and hold both
-until the beat is taken; the two ``tready`` outputs are the same signal.
+Inputs were timed as driven by ``BUFx2_ASAP7_75t_R``. The clock uncertainty
+is 26 ps for setup and 8 ps for hold, with a derate of 0.95 early and 1.05
+late (0.90 and 1.10 on the SRAMs' own delays). ``rst_n`` and ``ring_rst_n``
+have no budget. Each is bounded by a maximum delay of 851 ps from the port to
+its synchronizers in both domains, without hold.
+
+The capture mux must raise ``cap0_tvalid`` and ``cap1_tvalid`` in the same
+cycle and hold both with their data until the beat is taken. The two
+``tready`` outputs are the same signal (interface notes, Ports).
+
+Between two copies, ``ring_out_*`` of one drives ``ring_in_*`` of the next.
+The output budget of the one and the input budget of the other together take
+the whole ring period, so the top-level wire between them and the
+``ring_clk`` skew between the two copies must fit into what the two blocks
+leave of their halves. Their clock-to-output and setup arcs are in the timing
+views.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous at
+the ports. Each is synchronized into its own domain and used there as a
+synchronous reset, and it also clears its side of the crossings in the other
+domain. Both clocks must run while a reset is asserted, because the clock
+gates are held open during reset so that the synchronous reset reaches every
+flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 64 ``clk`` cycles (54.5 ns)
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (80 ns)
+
+At power-on each reset must stay low for its own minimum with both clocks
+running. The order of release is free. The testbench holds both low for 10
+ring cycles and releases ``rst_n`` first, then ``ring_rst_n`` one ring cycle
+later. The
+host sends no frame while ``ring_rst_n`` is low, and the node takes a frame
+that starts in the first ring cycle after it rises.
+
+Either reset can also be asserted alone. A core reset leaves the ring
+registers as they were, and the node sends every control value to the core
+again when the core reset ends. A ring reset returns the ring registers to
+their defaults and sends the defaults to the core. While the logic behind a
+port is in reset, the capture ready, ``coef_valid`` and ``ring_out_valid``
+are low (specification, Clocks, resets and crossings).
 
 Ring
 ----
 
-The four adapters and the host form one ring: the host drives
-``ring_in_*`` of the first adapter, each adapter's ``ring_out_*`` drives the
-next one's ``ring_in_*``, and the last one's output returns to the host. The
-host reaches adapter k with ``HOP = k`` and keeps one request outstanding at a
-time. No address straps are needed.
+The host and the four copies form one daisy chain on ``ring_clk``
+(100 MHz): the host drives ``ring_in_*`` of the first copy, each copy's
+``ring_out_*`` drives the next copy's ``ring_in_*``, and the last copy's
+output returns to the host.
+
+* A frame is seven bytes (``HOP``, ``KIND``, ``ADDR`` and four bytes of
+  ``DATA``), with idle cycles allowed between bytes.
+* The host reaches the copy k places down the chain (k = 0 for the first)
+  with ``HOP`` = k. Each copy passes a request with ``HOP`` above zero on with
+  ``HOP`` less one and takes one with ``HOP`` = 0, so no address straps are
+  needed.
+* The copy that takes a request sends a response in its place, which the
+  copies after it pass on unchanged to the host.
+* The host keeps one request outstanding at a time and waits for its
+  response.
+
+``ID`` (0x00) reads 0x4450_4102 at two lanes, the same in every copy. The
+register map is in the interface notes (Registers), and the frame in the
+specification (Register ring).
 
 Scan
 ----
 
-There are 17 chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` and
-``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``, each of about 1,200 flops
-on ``clk`` and 614 on ``ring_clk``. The flops are ASAP7 ``SDFH`` cells with an
-inverted output, so each chain inverts at every flop; the chain lengths are in
-the placement report. ``scan_en`` high holds every SRAM enable low and opens
-every clock gate.
+There are 17 mux-D scan chains of ASAP7 ``SDFH`` flops: ``scan_in[15:0]`` to
+``scan_out[15:0]`` on ``clk`` and ``scan_in[16]`` to ``scan_out[16]`` on
+``ring_clk``. ``scan_en`` high selects the scan inputs, forces every SRAM
+enable low and opens every clock gate through its test enable. The
+functional mode holds ``scan_en`` low.
+
+* The flops have an inverting output (QN), so a chain of odd length inverts
+  from ``scan_in`` to ``scan_out``.
+* In the shift mode both clocks run at 10 ns (``constraints/shift.sdc``), and
+  the scan ports have budgets of 5 ns on their own clock.
+* ``flow/scan_stitch.tcl`` stitches the chains by location after the first
+  global placement. It cuts each domain's flops into columns and each column
+  into chains of equal length, ordered in a serpentine from south to north,
+  and no chain ends on a synchronizer's first stage. It also builds a
+  buffer tree for ``scan_en``.
+* ``make scan-check`` traces every chain in the stitched netlist and shifts
+  a pseudo-random stream through each in the gate-level simulator
+  (``tests/scan``).
+
+No test patterns were generated, and fault coverage is not known.
+
+SRAM estimates
+--------------
+
+The block holds 20 memories: two ``fakeram_256x128`` (capture), two
+``fakeram7_64x28`` (thresholds) and 16 ``fakeregfile_128x64`` (matrix
+banks). These are the platform's stand-in memories, with these limits:
+
+* They have a typical Liberty view only. The slow and fast views and the
+  sign-off at those corners use the typical macro timing, with twice the
+  cell derate of the rest (0.90 early, 1.10 late). Every timing figure at an
+  SRAM pin, and every port arc through an SRAM, is therefore an estimate.
+* Their power comes from the same typical views. It is an estimate, and it
+  is outside the standard-cell power that the power targets name
+  (Power runs).
+* The IR analysis takes the estimated SRAM powers of the sign-off limits
+  (2.0 mW for each 128x64, 4.5 mW for each 256x128, 0.4 mW for each 64x28),
+  so the drop is an estimate too.
+* They have no layout. The GDS holds empty cells of their names, and DRC and
+  LVS took them as their LEF pins. The chip must put in real memories of the
+  same footprint and pins, and then time and check the block again.
+
+Not checked
+-----------
+
+* DRC ran on a sample of the die's windows (three draws of 76 of the 378
+  windows of 10 um), and how far the draws overlap was not counted
+  (Recorded sign-off run, After the run).
+* LVS traced metal and vias to the cells' pins. ASAP7 has no LVS deck here,
+  so no device was extracted.
+* The kit states no antenna rules, so antennas were not checked.
+* The rtl check of sign-off is not a full proof (Recorded sign-off run,
+  Sign-off). The equivalence check proved the synthesized and routed
+  netlists equal to the RTL.
+* One set of extraction rules serves every corner.
+* The IR drop is static only. Dynamic drop and electromigration were not
+  analysed.
+* The crossing check is structural. Pulse widths and data stability are
+  left to the testbench.
+* Scan test patterns and fault coverage, as above.
+* Signal pins were checked on the block's side only. Nothing was routed to
+  them from a top level, and no copy was placed beside another.
+* The sign-off command's release form was not run.
+
+Recorded figures
+----------------
+
+All figures in this section are from the recorded sign-off run, ``make
+signoff SIGNOFF_FLAGS=--record`` on commit 3395311 (Recorded sign-off run).
+The flow's reports are in ``build/flow``, the project checks in
+``build/checks`` and the sign-off figures in
+``build/signoff/dpd_adapter/report.json`` of that build. The power ratios
+were repeated by ``make power-ratios`` after the run with the same figures
+(Power runs). A rebuild changes all of them, and the three tables below are
+the ones to refresh.
+
+.. list-table:: Clock insertion delay, ps
+   :header-rows: 1
+
+   * - Clock, figure
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``clk``, mean at the port registers
+     - 362.6
+     - 266.4
+     - 212.8
+     - sign-off, ``clock_arrival_clk_func_<corner>_ns``
+   * - ``clk``, over all 19,127 registers, min / mean / max
+     - 350.7 / 375.9 / 397.7
+     - 258.4 / 275.4 / 289.8
+     - 206.7 / 219.9 / 232.7
+     - ``clock_<corner>.rpt``
+   * - ``ring_clk``, mean at the port registers
+     - 181.8
+     - 133.1
+     - 105.5
+     - sign-off, ``clock_arrival_ring_clk_func_<corner>_ns``
+   * - ``ring_clk``, over all 614 registers, min / mean / max
+     - 173.7 / 178.5 / 181.7
+     - 128.6 / 131.5 / 134.2
+     - 102.1 / 105.3 / 109.6
+     - ``clock_<corner>.rpt``
+   * - ``clk`` port skew (limit 42.6)
+     - 18.6
+     - 11.6
+     - 10.4
+     - sign-off, clocks check
+
+.. list-table:: Timing, supply and power
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Setup slack, func, slow / typical / fast
+     - +17.7 / +130.2 / +189.1 ps
+     - sign-off
+   * - Hold slack, func, slow / typical / fast
+     - +15.7 / +9.7 / +4.8 ps
+     - sign-off
+   * - Setup and hold slack, shift, worst
+     - +403.0 and +4.8 ps
+     - sign-off
+   * - Clock skew, slow, and slew, typical
+     - 43.6 ps, 35.5 ps (limit 60)
+     - sign-off
+   * - Static IR drop, ``VDD`` / ``VSS``
+     - 1.66% (11.6 mV) / 1.04% (7.3 mV), limit 3%
+     - sign-off
+   * - Power, sustained workload, typical
+     - 142.5 mW, of which 122.7 mW in the SRAMs (estimate)
+     - sign-off
+   * - Standard-cell power ratios, idle and quarter rate
+     - 8.7% (limit 15%) and 29.1% (limit 40%)
+     - ``build/checks/power/ratios.txt`` (Power runs)
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - End to end
+   * - 0 to 6
+     - ``clk``
+     - 1,196
+     - not inverted
+   * - 7 to 15
+     - ``clk``
+     - 1,195
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 614
+     - not inverted
+
+The chain lengths are those of the stitch log (``build/flow/place/log.txt``),
+which the trace of ``make scan-check`` repeated
+(``build/checks/scan/netlist/chains.txt``). Together they hold all 19,741
+scan flops, and the shift of 1,452 cycles passed on every chain. The stitch
+built the ``scan_en`` tree of 1,093 buffers in four levels.
+
+Build notes
+-----------
+
+The pin map is written by ``make pin-map`` (``scripts/pin_map.py``, make
+include ``doc/doc.mk``) from ``build/flow/final/dpd_adapter.def``. It reads
+the PINS section in full and checks that every section of the DEF holds the
+items that it declares and that the file reaches ``END DESIGN``. A DEF that
+it cannot read makes it exit with status 1 and leave the map as it was. The
+target does not depend on the DEF, so the layout must be built first.
+
+``make pin-map-check`` cuts a copy of the DEF in half and expects the
+generator to refuse it. On the DEF of the recorded run it did:
+
+.. code-block:: text
+
+   pin_map: build/pin_map/truncated.def not read: the file ends inside NETS
+   pin-map-check: PASS, the truncated DEF was refused
+
+The check was also seen to fail once. A copy of the generator without the
+section check, passed as ``PIN_MAP``, read the half DEF and wrote a map:
+
+.. code-block:: text
+
+   pin-map-check: FAIL, the truncated DEF was read
+
+Copies cut inside the PINS section, with one pin removed, with the last line
+removed, with an unknown pin keyword and with a pin left unplaced were each
+refused as well.
