@@ -99,8 +99,8 @@ they serve:
 
 Both ring ports sit together in the middle of the north edge, so in a row of
 copies each link of the ring runs along the north side, about one block width
-long. Signals are routed on M2 to M7 inside the
-block. The positions of every pin are in the pin map (Signal pins).
+long. Signals are routed on M2 to M7 inside the block. The position of every
+pin is in the pin map (Signal pins).
 
 Supplies
 --------
@@ -110,9 +110,9 @@ north-south at a pitch of 6.48 um for each net, 40 straps a net. The first
 ``VSS`` strap is centred 1.62 um east of the core's west edge (x = 3.78 um
 in the die), and each ``VDD`` strap lies 3.24 um east of a ``VSS`` strap.
 The straps span the core from south to north (pin map, Supply pins). The
-top level connects to them from above M9. M8 holds only the landings of the via stacks
-down to the rails. The width and pitch are derived from the via stacks and
-the current in the specification (Floorplan and grid).
+top level connects to them from above M9. M8 holds only the landings of the
+via stacks down to the rails. The width and pitch are derived from the via
+stacks and the current in the specification (Floorplan and grid).
 
 Sign-off reports the block's own static drop with ideal supplies at every
 strap against the 3% limit. At the top, the block's drop adds to the drop of
@@ -227,9 +227,8 @@ flop.
 At power-on each reset must stay low for its own minimum with both clocks
 running. The order of release is free. The testbench holds both low for 10
 ring cycles and releases ``rst_n`` first, then ``ring_rst_n`` one ring cycle
-later. The
-host sends no frame while ``ring_rst_n`` is low, and the node takes a frame
-that starts in the first ring cycle after it rises.
+later. The host sends no frame while ``ring_rst_n`` is low, and the node
+takes a frame that starts in the first ring cycle after it rises.
 
 Either reset can also be asserted alone. A core reset leaves the ring
 registers as they were, and the node sends every control value to the core
@@ -242,7 +241,7 @@ Ring
 ----
 
 The host and the four copies form one daisy chain on ``ring_clk``
-(100 MHz): the host drives ``ring_in_*`` of the first copy, each copy's
+(100 MHz). The host drives ``ring_in_*`` of the first copy, each copy's
 ``ring_out_*`` drives the next copy's ``ring_in_*``, and the last copy's
 output returns to the host.
 
@@ -297,8 +296,8 @@ banks). These are the platform's stand-in memories, with these limits:
   cell derate of the rest (0.90 early, 1.10 late). Every timing figure at an
   SRAM pin, and every port arc through an SRAM, is therefore an estimate.
 * Their power comes from the same typical views. It is an estimate, and it
-  is outside the standard-cell power that the power targets name
-  (Power runs).
+  is outside the standard-cell power that the power targets name (Power
+  runs, SRAM power).
 * The IR analysis takes the estimated SRAM powers of the sign-off limits
   (2.0 mW for each 128x64, 4.5 mW for each 256x128, 0.4 mW for each 64x28),
   so the drop is an estimate too.
@@ -436,7 +435,10 @@ include ``doc/doc.mk``) from ``build/flow/final/dpd_adapter.def``. It reads
 the PINS section in full and checks that every section of the DEF holds the
 items that it declares and that the file reaches ``END DESIGN``. A DEF that
 it cannot read makes it exit with status 1 and leave the map as it was. The
-target does not depend on the DEF, so the layout must be built first.
+target does not depend on the DEF, so the layout must be built first. The
+map in this checkout was written from the final DEF of the recorded run,
+whose SHA-256 (28ccee94ca6bfe21, shown in the map) is the one that sign-off
+lists among its inputs.
 
 ``make pin-map-check`` cuts a copy of the DEF in half and expects the
 generator to refuse it. On the DEF of the recorded run it did:
