@@ -28,9 +28,9 @@ engine_args_throttle      := +case=workload +throttle=1352 +updates=40
 engine_args_stop          := +case=workload +stop=300 +ready=80
 engine_args_init          := +case=workload +init_at=100 +applied=196
 
-.PHONY: unit-engine unit-engine-cases unit-engine-sweep
+.PHONY: unit-engine unit-engine-cases unit-engine-sweep unit-engine-narrowing
 
-unit-engine: unit-engine-cases unit-engine-sweep
+unit-engine: unit-engine-cases unit-engine-sweep unit-engine-narrowing
 
 # TRACES
 $(ENGINE_DIR)/%.trace: $(ENGINE_MODEL)
@@ -94,3 +94,38 @@ $(foreach l,$(ENGINE_SWEEP),$(eval $(call engine_case,sweep_lanes$(l),workload,v
 unit-engine-cases: $(foreach c,$(ENGINE_CASES),$(ENGINE_DIR)/$(c)_lanes$(ENGINE_LANES).log)
 
 unit-engine-sweep: $(foreach l,$(ENGINE_SWEEP),$(ENGINE_DIR)/sweep_lanes$(l).log)
+
+# NARROWING CASE
+# The rounding and saturation of every narrowing in the lane and the hub,
+# called on vectors that the model writes at build time. The case runs on the
+# simulator of the tool settings and on Verilator at the design's two lanes.
+NARROWING_VECTORS := $(ENGINE_DIR)/narrowing.vec
+NARROWING_LANES   := 2
+
+$(NARROWING_VECTORS): tests/unit/narrowing_vectors.py model/dpd_fixed.py
+	@mkdir -p $(ENGINE_DIR)
+	python3 tests/unit/narrowing_vectors.py --out $@
+
+# narrowing_run: runner (sim or vl), file list, Verilator binary, log
+narrowing_run = timeout 120 $(if $(filter sim,$(1)),$(call SIM_RUN,$(2),engine_tb,$(ENGINE_SEED)),$(3)) \
+                +vectors=$(NARROWING_VECTORS) > $(4) 2>&1
+
+# narrowing_case: log name, runner, LANES
+define narrowing_case
+$(ENGINE_DIR)/$(1).log: $$(call engine_needs,$(2),$(3)) $(NARROWING_VECTORS)
+	@rm -f $$@
+	$$(call narrowing_run,$(2),$(ENGINE_DIR)/engine.f,$(ENGINE_DIR)/lanes$(3)/Vengine_tb,$$@.run) \
+	  || { tail -20 $$@.run; exit 1; }
+	@grep -q '^ENGINE UNIT PASS' $$@.run || { tail -20 $$@.run; exit 1; }
+	@grep '^narrowing ' $$@.run
+	@mv $$@.run $$@
+endef
+
+NARROWING_LOGS := $(ENGINE_DIR)/narrowing_lanes$(ENGINE_LANES).log
+$(eval $(call narrowing_case,narrowing_lanes$(ENGINE_LANES),$(engine_runner),$(ENGINE_LANES)))
+ifneq ($(ENGINE_LANES)-$(engine_runner),$(NARROWING_LANES)-vl)
+NARROWING_LOGS += $(ENGINE_DIR)/narrowing_vl_lanes$(NARROWING_LANES).log
+$(eval $(call narrowing_case,narrowing_vl_lanes$(NARROWING_LANES),vl,$(NARROWING_LANES)))
+endif
+
+unit-engine-narrowing: $(NARROWING_LOGS)

@@ -760,8 +760,86 @@ module engine_tb;
     model_expect(9, 64'hFFFF_0000_FFFF_0000);
   endtask
 
+  // NARROWING CASE
+  // With +vectors=FILE the bench calls the narrowing functions of lane 0 and
+  // the hub on the model's vectors and stops. A site with no vectors fails,
+  // so a short or empty file cannot pass.
+  localparam int NARROWING_SITES = 8;
+  localparam string NARROWING_NAMES [NARROWING_SITES] = '{"t", "u", "P", "g", "w", "w_hi", "pi", "p"};
+
+  task automatic check_narrowing(input string name);
+    int          fd;
+    string       site;
+    string       label;
+    string       rest;
+    logic [63:0] input_a;
+    logic [63:0] input_b;
+    logic [63:0] want;
+    logic [63:0] got;
+    int          index;
+    int          checked [NARROWING_SITES];
+    int          wrong [NARROWING_SITES];
+    int          failures;
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open narrowing vectors %s", name);
+    for (int s = 0; s < NARROWING_SITES; s++) begin
+      checked[s] = 0;
+      wrong[s] = 0;
+    end
+    while ($fscanf(fd, "%s", site) == 1) begin
+      if (site.substr(0, 0) == "#") begin
+        void'($fgets(rest, fd));
+        continue;
+      end
+      if ($fscanf(fd, "%s %h %h %h", label, input_a, input_b, want) != 4)
+        $fatal(1, "narrowing vectors: short line at site %s", site);
+      index = -1;
+      for (int s = 0; s < NARROWING_SITES; s++)
+        if (site == NARROWING_NAMES[s])
+          index = s;
+      got = '0;
+      case (site)
+        "t":    got[24:0] = g_lane[0].u_lane.narrow_t(input_a[54:0]);
+        "u":    got[24:0] = g_lane[0].u_lane.narrow_u(input_a[23:0], input_b[24:0]);
+        "P":    got[23:0] = g_lane[0].u_lane.narrow_entry(input_a[43:0]);
+        "g":    got[23:0] = g_lane[0].u_lane.narrow_g(input_a[43:0]);
+        "w":    got[31:0] = u_hub.add_w(input_a[31:0], g_lane[0].u_lane.narrow_delta(input_b[43:0]));
+        "w_hi": got[23:0] = u_hub.narrow_w(input_a[31:0]);
+        "pi":   got[23:0] = g_lane[0].u_lane.narrow_pi(input_a[47:0]);
+        "p":    got[17:0] = g_lane[0].u_lane.narrow_p(input_a[23:0]);
+        default: $fatal(1, "narrowing vectors: unknown site %s", site);
+      endcase
+      checked[index]++;
+      if (got !== want) begin
+        wrong[index]++;
+        $display("narrowing %s %s: input %h %h, RTL %h, model %h", site, label, input_a, input_b, got, want);
+      end
+    end
+    $fclose(fd);
+
+    failures = 0;
+    for (int s = 0; s < NARROWING_SITES; s++) begin
+      $display("narrowing %s: %0d vectors, %0d wrong", NARROWING_NAMES[s], checked[s], wrong[s]);
+      if (checked[s] == 0 || wrong[s] != 0)
+        failures++;
+    end
+    if (failures != 0)
+      $fatal(1, "ENGINE UNIT FAIL: %0d narrowing sites wrong or without vectors", failures);
+    $display("ENGINE UNIT PASS");
+  endtask
+
   // RUN
+  // The narrowing case runs alone. Its process stops here after $finish,
+  // because Verilator would run on to the end of the time step.
+  string vector_file;
+
   initial begin
+    if ($value$plusargs("vectors=%s", vector_file)) begin
+      check_narrowing(vector_file);
+      $finish;
+      wait (1'b0);
+    end
     if (!$value$plusargs("trace=%s", trace_file))
       $fatal(1, "no +trace=FILE");
     if (!$value$plusargs("case=%s", case_name))
