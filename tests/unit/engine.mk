@@ -28,9 +28,9 @@ engine_args_throttle      := +case=workload +throttle=1352 +updates=40
 engine_args_stop          := +case=workload +stop=300 +ready=80
 engine_args_init          := +case=workload +init_at=100 +applied=196
 
-.PHONY: unit-engine unit-engine-cases unit-engine-sweep unit-engine-narrowing
+.PHONY: unit-engine unit-engine-cases unit-engine-sweep unit-engine-narrowing unit-engine-faults
 
-unit-engine: unit-engine-cases unit-engine-sweep unit-engine-narrowing
+unit-engine: unit-engine-cases unit-engine-sweep unit-engine-narrowing unit-engine-faults
 
 # TRACES
 $(ENGINE_DIR)/%.trace: $(ENGINE_MODEL)
@@ -129,3 +129,33 @@ $(eval $(call narrowing_case,narrowing_vl_lanes$(NARROWING_LANES),vl,$(NARROWING
 endif
 
 unit-engine-narrowing: $(NARROWING_LOGS)
+
+# NARROWING FAULTS
+# Each run takes one saturation out of a copy of the lane or hub (SITE-pos,
+# SITE-neg), or makes its rounding round half up (SITE-even), and passes only
+# if the narrowing case fails on vectors of that kind at that site. u and the
+# coefficient sum have no rounding, so the even fault of w is in the lane's
+# delta.
+NARROWING_FAULTS := t-pos t-neg t-even u-pos u-neg P-pos P-neg P-even g-pos g-neg g-even \
+                    w-pos w-neg w-even w_hi-pos w_hi-neg w_hi-even pi-pos pi-neg pi-even \
+                    p-pos p-neg p-even
+FAULT_DIR := $(ENGINE_DIR)/faults
+
+# Without the simulator of the tool settings every fault builds its own
+# Verilator model at one lane.
+fault_build = $(if $(SIM_RUN),true,verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style \
+              -Wno-SPECIFYIGN --top-module engine_tb -GLANES=1 -Mdir $(1)/obj -f $(1)/engine.f > $(1)/build.log 2>&1)
+fault_runner = $(if $(SIM_RUN),sim,vl)
+
+$(FAULT_DIR)/%.log: $(NARROWING_VECTORS) $(ENGINE_DIR)/engine.f tests/unit/narrowing_faults.py \
+                    rtl/dpd_lane.sv rtl/dpd_hub.sv
+	@rm -rf $(FAULT_DIR)/$* && mkdir -p $(FAULT_DIR)/$*
+	@python3 tests/unit/narrowing_faults.py patch --fault $* --list $(ENGINE_DIR)/engine.f \
+	  --out $(FAULT_DIR)/$* > $(FAULT_DIR)/$*/patch.log
+	@status=0; $(call fault_build,$(FAULT_DIR)/$*) && \
+	  $(call narrowing_run,$(fault_runner),$(FAULT_DIR)/$*/engine.f,$(FAULT_DIR)/$*/obj/Vengine_tb,$(FAULT_DIR)/$*/run.log) \
+	  || status=$$?; \
+	  python3 tests/unit/narrowing_faults.py verdict --fault $* --log $(FAULT_DIR)/$*/run.log \
+	  --status $$status > $@.part; result=$$?; cat $@.part; [ $$result -eq 0 ] && mv $@.part $@
+
+unit-engine-faults: $(foreach f,$(NARROWING_FAULTS),$(FAULT_DIR)/$(f).log)
