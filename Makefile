@@ -19,7 +19,7 @@ include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
 
-.PHONY: all unit function early checks check-route ci signoff picture
+.PHONY: all unit function early checks check-route ci signoff picture congestion-map route-probe
 
 all: views
 
@@ -86,3 +86,21 @@ PICTURE_DEF ?= $(FLOW_PLACE_DEF)
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=build/layout_full.png openroad -no_init -exit scripts/layout_image.tcl > build/layout_picture.log 2>&1
 	convert build/layout_full.png -resize 60% -colors 64 runs/layout.png
+
+# CONGESTION MAP
+flow_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' $(FLOW_SETTINGS))
+# The global router's last overflowing gcell edges before detailed routing,
+# counted by where they lie and drawn on the macro outlines.
+congestion-map: route
+	python3 scripts/congestion_map.py --def $(FLOW_DIR)/route/dpd_adapter.def --report $(FLOW_DIR)/route/congestion.rpt \
+	  --lef-dir $(PLATFORM_DIR)/lef --bank-channel $(call flow_setting,bank_channel) --capture-channel $(call flow_setting,capture_channel) --svg build/congestion.svg \
+	  > $(FLOW_DIR)/route/congestion_map.txt
+	@cat $(FLOW_DIR)/route/congestion_map.txt
+	convert build/congestion.svg -colors 16 runs/congestion.png
+
+# The same global route at three layer adjustments, to see how much of the
+# overflow against the adjusted capacity follows from the reserve.
+route-probe: cts
+	@mkdir -p build/route_probe
+	STAGE_DIR=build/route_probe INPUT_DB=$(CTS_DB) THREADS=$(THREADS) $(call PNR_RUN,scripts/global_route_probe.tcl,$(THREADS)) > build/route_probe/probe.log 2>&1
+	@grep -E 'PROBE|GRT-9010|GRT-9011' build/route_probe/probe.log
