@@ -18,6 +18,7 @@ include flow/backend.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
+include doc/doc.mk
 
 .PHONY: all unit function early checks check-route ci signoff picture congestion-map route-probe
 
@@ -77,6 +78,7 @@ signoff: views
 	$(MAKE) check-cells || failed="$$failed check-cells"; \
 	$(MAKE) power-ratios || failed="$$failed power-ratios"; \
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
+	$(MAKE) pin-map pin-map-check || failed="$$failed pin-map"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
