@@ -19,6 +19,7 @@ include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
 include tools/equivalence.mk
 include doc/doc.mk
+include tests/views/views.mk
 
 .PHONY: all unit function early checks check-route ci signoff picture congestion-map route-probe
 
@@ -79,6 +80,7 @@ signoff: views
 	$(MAKE) power-ratios || failed="$$failed power-ratios"; \
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
 	$(MAKE) pin-map pin-map-check || failed="$$failed pin-map"; \
+	$(MAKE) check-views check-views-faults || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
