@@ -70,6 +70,14 @@ The Liberty arcs are counted from the block's ``clk`` and ``ring_clk`` pins
 and contain the block's clock tree. A top level that times the block with
 these views must not add the insertion delay again.
 
+The setup and hold arcs of the views already contain the block's derates
+(0.95 early, 1.05 late), while the clock-to-output arcs do not. A top level
+must therefore apply the hand-off SDC's two global ``set_timing_derate``
+lines (``-cell_delay``) to the block's delay arcs, and no ``-cell_check``
+derate to the block, or the inputs are derated twice. ``make check-views``
+times the views in a small top under exactly these derates and finds them
+within 1 ps of the routed block at each corner (run record "Hand-off views loaded in a top").
+
 Outline and pins
 ----------------
 
