@@ -568,13 +568,13 @@ module dpd_adapter_tb;
     shadow_defaults();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (10) @(posedge ring_clk);
+    repeat (10) @(ring_sampled);
     @(posedge clk);
     rst_n <= 1'b1;
-    @(posedge ring_clk);
+    @(ring_sampled);
     ring_rst_n <= 1'b1;
     checks_on = 1'b1;
-    repeat (RESET_SETTLE) @(posedge ring_clk);
+    repeat (RESET_SETTLE) @(ring_sampled);
   endtask
 
   // rst_n is low for exactly the given number of core cycles.
@@ -587,9 +587,9 @@ module dpd_adapter_tb;
   endtask
 
   task automatic ring_reset(input int cycles);
-    @(posedge ring_clk);
+    @(ring_sampled);
     ring_rst_n <= 1'b0;
-    repeat (cycles) @(posedge ring_clk);
+    repeat (cycles) @(ring_sampled);
     ring_rst_n <= 1'b1;
     shadow_defaults();
   endtask
@@ -840,7 +840,7 @@ module dpd_adapter_tb;
       ring_send(request);
       begin
         @(ring_last_byte);
-        @(posedge ring_clk);
+        @(ring_sampled);
         $display("core reset with coef_valid %b, %0d beats taken", coef_valid, beats_taken);
         core_reset(CORE_RESET_CYCLES);
       end
@@ -902,12 +902,12 @@ module dpd_adapter_tb;
     request = '{hop: 8'd0, kind: KIND_READ, addr: ADDR_ID, data: 32'd0};
     ring_send(request);
     for (int waited = 0; rx_count < 2; waited++) begin
-      @(posedge ring_clk);
+      @(ring_sampled);
       if (waited > RING_TIMEOUT)
         fail("no response to the ID read before the ring reset");
     end
     ring_rst_n <= 1'b0;
-    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    repeat (RING_RESET_CYCLES) @(ring_sampled);
     ring_rst_n <= 1'b1;
     shadow_defaults();
     request = '{hop: 8'd0, kind: KIND_READ, addr: ADDR_LAMBDA, data: 32'd0};
@@ -949,12 +949,12 @@ module dpd_adapter_tb;
         rst_n <= 1'b1;
       end
       begin
-        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(ring_sampled);
         ring_rst_n <= 1'b1;
       end
     join
     shadow_defaults();
-    repeat (RESET_SETTLE) @(posedge ring_clk);
+    repeat (RESET_SETTLE) @(ring_sampled);
     check_control_registers();
     wait_core_out_of_reset("both resets");
 
@@ -992,14 +992,14 @@ module dpd_adapter_tb;
     for (int offset = 0; offset < ring_window; offset++) begin
       request = '{hop: 8'd0, kind: KIND_WRITE, addr: ADDR_LAMBDA, data: other};
       ring_send(request);
-      repeat (offset) @(posedge ring_clk);
+      repeat (offset) @(ring_sampled);
       if (rx_queue.size() != 0) begin
         response = rx_queue.pop_front();
         if (response.kind != KIND_DONE || response.data != other)
           fail($sformatf("LAMBDA write answered %s", frame_text(response)));
       end
       ring_reset(RING_RESET_CYCLES);
-      repeat (RESET_SETTLE) @(posedge ring_clk);
+      repeat (RESET_SETTLE) @(ring_sampled);
       check_register(ADDR_LAMBDA);
       wait_core_settled($sformatf("a ring reset %0d ring cycles after a LAMBDA write", offset));
     end
@@ -1144,7 +1144,7 @@ module dpd_adapter_tb;
     ring_write(8'hC3, 32'h0ABC_DEF0);
 
     rst_n <= 1'b0;
-    repeat (RESET_SETTLE) @(posedge ring_clk);
+    repeat (RESET_SETTLE) @(ring_sampled);
     read_status(status);
     if (!status[STATUS_CORE_RESET])
       fail($sformatf("STATUS %08h during a core reset", status));
@@ -1246,9 +1246,9 @@ module dpd_adapter_tb;
     @(posedge clk);
     rst_n <= 1'b0;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
-    @(posedge ring_clk);
+    @(ring_sampled);
     rst_n <= 1'b1;
-    repeat (delay) @(posedge ring_clk);
+    repeat (delay) @(ring_sampled);
     change_cycle = core_cycle;
     change_set = set_count;
     ring_write(change[39:32], change[31:0]);
@@ -1295,7 +1295,7 @@ module dpd_adapter_tb;
 
     feed_enable = 1'b1;
     ring_reset(RING_RESET_CYCLES);
-    repeat (RESET_SETTLE) @(posedge ring_clk);
+    repeat (RESET_SETTLE) @(ring_sampled);
     apply_registers();
     ring_write(ADDR_CTRL, 32'd1);
 

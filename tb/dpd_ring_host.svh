@@ -4,7 +4,11 @@ int rx_count = 0;
 frame_t rx_queue [$];
 int ring_reset_age = 0;
 longint ring_cycle = 0;
+event ring_sampled;
 
+// Every ring task of the bench waits on ring_sampled rather than on the
+// clock edge, so it runs after the monitor at each edge whatever order the
+// simulator wakes processes in.
 always @(posedge ring_clk) begin
   ring_cycle++;
   if (!ring_rst_n) begin
@@ -31,6 +35,7 @@ always @(posedge ring_clk) begin
       rx_count = 0;
     end
   end
+  -> ring_sampled;
 end
 
 // HOST
@@ -62,18 +67,18 @@ task automatic ring_send(input frame_t frame, input bit now = 1'b0);
       gap = ring_random % (ring_gap_max + 1);
     end
     repeat (gap) begin
-      @(posedge ring_clk);
+      @(ring_sampled);
       ring_in_valid <= 1'b0;
       ring_in_data <= ring_junk();
     end
     if (!(now && i == 0))
-      @(posedge ring_clk);
+      @(ring_sampled);
     ring_in_valid <= 1'b1;
     ring_in_data <= bytes[i];
     if (i == 6)
       -> ring_last_byte;
   end
-  @(posedge ring_clk);
+  @(ring_sampled);
   ring_in_valid <= 1'b0;
   ring_in_data <= ring_junk();
 endtask
@@ -82,7 +87,7 @@ task automatic ring_wait(output frame_t frame, input string what, input int time
   int waited;
   waited = 0;
   while (rx_queue.size() == 0) begin
-    @(posedge ring_clk);
+    @(ring_sampled);
     waited++;
     if (waited > timeout)
       fail($sformatf("no ring frame within %0d ring cycles after %s", timeout, what));
@@ -93,7 +98,7 @@ endtask
 // No frame may leave within the given number of ring cycles.
 task automatic ring_expect_silence(input int cycles, input string what);
   repeat (cycles) begin
-    @(posedge ring_clk);
+    @(ring_sampled);
     if (rx_queue.size() != 0 || rx_count != 0)
       fail($sformatf("unexpected ring output after %s", what));
   end
