@@ -33,11 +33,13 @@ module dpd_coef (
   logic       active_band;
   logic       active_held;
   logic       pop;
+  logic       queue_slot;                // entry that a new set takes
   logic       fetch;
   logic       fetch_last;
 
   assign fetch_last = fetch && rd_index == 5'd23;
   assign pop = (!active || fetch_last) && queue_count != '0;
+  assign queue_slot = 1'(queue_count - 2'(pop));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,8 +60,8 @@ module dpd_coef (
       queue_held[0] <= queue_held[1];
     end
     if (start) begin
-      queue_band[queue_count - 2'(pop)] <= start_band;
-      queue_held[queue_count - 2'(pop)] <= start_held;
+      queue_band[queue_slot] <= start_band;
+      queue_held[queue_slot] <= start_held;
     end
   end
 

@@ -64,6 +64,7 @@ module dpd_hub #(
 );
 
   localparam int ROWS_MAX = (24 + LANES - 1) / LANES;
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   localparam logic [2:0] STEP_1 = 3'd1;
   localparam logic [2:0] STEP_2 = 3'd2;
@@ -104,10 +105,10 @@ module dpd_hub #(
   endfunction
 
   // Lane of column or index t, kept in range for the checker of indexes
-  function automatic int lane_of(input logic [4:0] index);
+  function automatic logic [LANE_BITS-1:0] lane_of(input logic [4:0] index);
     int lane;
     lane = int'(index) % LANES;
-    return lane < LANES ? lane : 0;
+    return LANE_BITS'(lane < LANES ? lane : 0);
   endfunction
 
   function automatic logic [4:0] term_of(input logic [4:0] index);
@@ -213,8 +214,8 @@ module dpd_hub #(
   always_comb begin
     case (hop[3].step)
       STEP_1: begin
-        bc_next_re = 19'(phi_cur_re[hop[3].band][hop[3].col]);
-        bc_next_im = 19'(phi_cur_im[hop[3].band][hop[3].col]);
+        bc_next_re = 19'(phi_cur_re[hop[3].band][term_of(hop[3].col)]);
+        bc_next_im = 19'(phi_cur_im[hop[3].band][term_of(hop[3].col)]);
       end
       STEP_5: begin
         bc_next_re = 19'(p_pick_re);
@@ -369,9 +370,9 @@ module dpd_hub #(
     return 33'($signed(sum[47:16])) + 33'(round_up);
   endfunction
 
-  function automatic logic signed [17:0] error_of(input logic signed [15:0] d, input logic signed [32:0] yhat);
+  function automatic logic signed [17:0] error_of(input logic signed [15:0] d, input logic signed [33:0] yhat);
     logic signed [33:0] difference;
-    difference = (34'(d) <<< 1) - 34'(yhat);
+    difference = (34'(d) <<< 1) - yhat;
     if (difference > 34'sd131071)
       return 18'sd131071;
     if (difference < -34'sd131071)
@@ -420,8 +421,8 @@ module dpd_hub #(
       yhat_im <= narrow_yhat(total_im);
     end
     if (err_valid[2]) begin
-      e_re <= error_of(d_cur_re[err_band], yhat_re);
-      e_im <= error_of(d_cur_im[err_band], -yhat_im);
+      e_re <= error_of(d_cur_re[err_band], 34'(yhat_re));
+      e_im <= error_of(d_cur_im[err_band], -34'(yhat_im));
     end
   end
 
@@ -461,8 +462,8 @@ module dpd_hub #(
       alpha_first <= hop[8].row == '0;
       alpha_last <= int'(hop[8].row) == ROWS_MAX - 1 && terms_of_row(int'(hop[8].row)) == 1;
       alpha_index <= hop[8].row == '0 ? 5'd1 : alpha_index + 5'd1;
-      alpha_phi_re <= phi_cur_re[hop[8].band][hop[8].row == '0 ? 5'd0 : term_of(alpha_index)];
-      alpha_phi_im <= phi_cur_im[hop[8].band][hop[8].row == '0 ? 5'd0 : term_of(alpha_index)];
+      alpha_phi_re <= phi_cur_re[hop[8].band][term_of(hop[8].row == '0 ? 5'd0 : alpha_index)];
+      alpha_phi_im <= phi_cur_im[hop[8].band][term_of(hop[8].row == '0 ? 5'd0 : alpha_index)];
     end else if (burst_active) begin
       alpha_lane <= burst_term;
       alpha_first <= 1'b0;

@@ -41,6 +41,7 @@ module dpd_lane #(
 
   localparam int ROWS  = (24 - LANE + LANES - 1) / LANES;
   localparam int BANKS = (8 - LANE + LANES - 1) / LANES;
+  localparam int ROW_BITS = $clog2(ROWS);
 
   localparam logic [2:0] STEP_1    = 3'd1;
   localparam logic [2:0] STEP_2    = 3'd2;
@@ -150,12 +151,12 @@ module dpd_lane #(
 
   // Indexes of the local stores and banks, kept in range for operations
   // that are not valid
-  function automatic int row_of(input logic [4:0] row);
-    return int'(row) < ROWS ? int'(row) : 0;
+  function automatic logic [ROW_BITS-1:0] row_of(input logic [4:0] row);
+    return row < 5'(ROWS) ? ROW_BITS'(row) : '0;
   endfunction
 
-  function automatic int bank_of(input logic [2:0] bank);
-    return int'(bank) < BANKS ? int'(bank) : 0;
+  function automatic logic [2:0] bank_of(input logic [2:0] bank);
+    return bank < 3'(BANKS) ? bank : 3'd0;
   endfunction
 
   function automatic lane_op_t decode(input lane_op_t op);
@@ -456,8 +457,8 @@ module dpd_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (op_seen && stage[1].step == STEP_5 && int'(stage[1].col) % LANES == LANE) begin
-      p_col_re <= p_store_re[int'(stage[1].col) / LANES];
-      p_col_im <= p_store_im[int'(stage[1].col) / LANES];
+      p_col_re <= p_store_re[row_of(5'(int'(stage[1].col) / LANES))];
+      p_col_im <= p_store_im[row_of(5'(int'(stage[1].col) / LANES))];
     end
   end
 
@@ -474,14 +475,14 @@ module dpd_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (stage_valid[7] && stage[7].step == STEP_4) begin
-      row_store_re[stage[7].row] <= narrow_g(mac_re);
-      row_store_im[stage[7].row] <= narrow_g(mac_im);
+      row_store_re[row_of(stage[7].row)] <= narrow_g(mac_re);
+      row_store_im[row_of(stage[7].row)] <= narrow_g(mac_im);
     end
     if (row_done) begin
-      row_store_re[stage[8].row] <= row_pi_re;
-      row_store_im[stage[8].row] <= row_pi_im;
-      p_store_re[stage[8].row] <= narrow_p(row_pi_re);
-      p_store_im[stage[8].row] <= narrow_p(row_pi_im);
+      row_store_re[row_of(stage[8].row)] <= row_pi_re;
+      row_store_im[row_of(stage[8].row)] <= row_pi_im;
+      p_store_re[row_of(stage[8].row)] <= narrow_p(row_pi_re);
+      p_store_im[row_of(stage[8].row)] <= narrow_p(row_pi_im);
       pi_re <= row_pi_re;
       pi_im <= row_pi_im;
     end
