@@ -65,12 +65,3 @@ scheme = "qualified"
 from = ["u_ring.u_ctl_channel.src_hold", "u_ring.u_thr_channel.src_hold", "u_ring.u_stat_channel.src_hold"]
 to = ["u_ring.u_ctl_channel.dst_data", "u_ring.u_thr_channel.dst_data", "u_ring.u_stat_channel.dst_data"]
 reason = "each word is held in its source register from the request toggle until the acknowledge returns, and the destination loads it only on the synchronized toggle"
-
-# REGISTERS THAT SYNTHESIS SIMPLIFIED
-# Their next states differ from the RTL's register by register, and the cause
-# has not been traced yet. The equivalence check, with registers matched
-# freely, proves the synthesized and routed netlists equal to the RTL at every
-# output.
-[[retimed]]
-registers = ["g_lane[0].u_lane.row_store_re", "g_lane[0].u_lane.row_store_im", "g_lane[0].u_lane.p_store_re", "g_lane[0].u_lane.p_store_im", "g_lane[1].u_lane.row_store_re", "g_lane[1].u_lane.row_store_im", "g_lane[1].u_lane.p_store_re", "g_lane[1].u_lane.p_store_im", "u_hub.e_im", "u_coef.queue_held", "u_coef.queue_band"]
-reason = "next states differ register by register after synthesis; the netlists are proved equal to the RTL at every output with registers matched freely"
