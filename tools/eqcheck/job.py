@@ -67,8 +67,6 @@ def main():
         "liberty_files: %s" % quoted(liberty_files(args.lib_dir)),
         "mode: replace",
         "coarse_cells: true",
-        # Out-of-range reads of the RTL are x in the reference.
-        "golden_x: dont_care",
         # Two asynchronous clocks, so the pulse guards are off and the
         # crossings are left to the sign-off's own check.
         "clock: ['clk', 'ring_clk']",
