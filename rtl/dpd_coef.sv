@@ -83,6 +83,7 @@ module dpd_coef (
   logic [4:0] flight_index;
   logic       take;
   logic       accept;
+  logic [1:0] buffer_slot;               // entry that a fetched beat takes
 
   assign rd_band = active_band;
   assign rd_en = active && buffer_count + 2'(in_flight) < 2'd3;
@@ -110,6 +111,7 @@ module dpd_coef (
   // BUFFER AND PORT
   assign accept = coef_valid && coef_ready;
   assign take = buffer_count != '0 && (!coef_valid || coef_ready);
+  assign buffer_slot = buffer_count - 2'(take) == 2'd3 ? 2'd2 : buffer_count - 2'(take);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -124,7 +126,7 @@ module dpd_coef (
       buffer[1] <= buffer[2];
     end
     if (in_flight)
-      buffer[buffer_count - 2'(take)] <= '{held: flight_held, band: flight_band, index: flight_index, w: rd_data};
+      buffer[buffer_slot] <= '{held: flight_held, band: flight_band, index: flight_index, w: rd_data};
   end
 
   always_ff @(posedge clk) begin

@@ -34,8 +34,10 @@ module dpd_gain #(
 
   localparam logic [64*17-1:0] SEED = seed_table();
 
-  function automatic int lane_of(input logic [2:0] lane);
-    return int'(lane) < LANES ? int'(lane) : 0;
+  localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
+
+  function automatic logic [LANE_BITS-1:0] lane_of(input logic [2:0] lane);
+    return lane < 3'(LANES) ? LANE_BITS'(lane) : '0;
   endfunction
 
   // UNIT CLOCK GATE
