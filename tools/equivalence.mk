@@ -115,3 +115,4 @@ equivalence-faults:
 	else \
 	  echo "equivalence-faults: FAIL, status $$status without the difference at cap0_tready"; exit 1; \
 	fi; }
+include tools/mutants.mk
