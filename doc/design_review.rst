@@ -25,7 +25,9 @@ added R11 to R15. The last column names the test or run that covers the case;
        ``1 / lambda`` with one odd-symmetric rounding each and symmetric
        saturation, so ``P`` stays exactly Hermitian.
      - model check ``hermitian`` (20,000 updates per band at lambda = 0.98);
-       bench ``workload`` and ``saturation`` bit-exact against the model
+       bench ``workload`` and ``saturation`` bit-exact against the model;
+       engine unit case ``narrowing`` (every lane and hub narrowing at its
+       clip edges and ties)
    * - R2
      - The first gap budget counted 1200 lane MACs and served the last alpha
        terms in one cycle. With 51 issue cycles a row the interval missed the
@@ -141,3 +143,33 @@ added R11 to R15. The last column names the test or run that covers the case;
      - The ring node answers a threshold write only after the core's
        acknowledge, and refuses it when a core reset comes first.
      - bench ``ring``; unit bench ``unit-ring``
+
+Findings of the sign-off runs
+-----------------------------
+
+These came from the sign-off command's checks on the layout rather than from
+a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The lanes' row and ``p`` stores, the coefficient queue and the error
+       negation used indexes and widths that can leave their range in states
+       that no input reaches. Simulation and the netlist drop such a write,
+       while a reading of the RTL that truncates the index writes another
+       entry, so the rtl check listed 2,036 registers as different and the
+       equivalence proof needed the reference's x as don't-care.
+     - minor
+     - Every store, bank, lane, queue and buffer index is in range by
+       construction, and the estimate ``yhat`` is widened before it is
+       negated. The function is unchanged in every reachable state.
+     - sign-off rtl check without an exception list; equivalence proof
+       without don't-care; bench runs bit-exact as before
+
