@@ -14,7 +14,7 @@ proc extract_and_time {} {
 }
 
 proc open_items {} {
-    set items [dict create hold [sta::endpoint_violation_count min] drc [router_violations]]
+    set items [dict create hold [hold_items] drc [router_violations]]
     if {$::pass eq "func"} {
         dict set items setup [sta::endpoint_violation_count max]
         dict set items slew [sta::max_slew_violation_count]
@@ -22,6 +22,12 @@ proc open_items {} {
         dict set items fanout [sta::max_fanout_violation_count]
     }
     return $items
+}
+
+# Endpoints whose hold slack is under the ECO's margin
+proc hold_items {} {
+    set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$::eco_hold_margin - 1e-3}]]
+    return [llength $paths]
 }
 
 # The router's checker runs on the wires as they stand and routes nothing.
@@ -93,7 +99,7 @@ while {$rounds < $max_rounds && [tcl::mathop::+ {*}[dict values $items]] > 0} {
         repair_design
         repair_timing -setup -setup_margin 2
     }
-    repair_timing -hold -hold_margin 2
+    repair_timing -hold -hold_margin $eco_hold_margin
 
     set held {}
     foreach inst [$block getInsts] {

@@ -80,3 +80,9 @@ set scan_fanout 24
 set core_chains 16
 set ring_chains 1
 set sync_first_stage {*.stage1*}
+
+# ECO
+# Sign-off read the hold slack of an SRAM address input 1 ps worse at the
+# fast corner than the flow's own timing did, so the ECO repairs hold up to
+# this margin in ps and counts every endpoint below it as open.
+set eco_hold_margin 3
