@@ -148,6 +148,12 @@ module dpd_adapter_tb;
   real watchdog_us = 100.0;
   real watchdog_scale = 1.0;
 
+  // Windows that checks outside the bench can wait on
+  event quiet_begin;
+  event quiet_end;
+  event train_begin;
+  event train_end;
+
   function automatic int unsigned next_random(input int unsigned state);
     state ^= state << 13;
     state ^= state >> 17;
@@ -744,7 +750,9 @@ module dpd_adapter_tb;
 
     wait_sets(updates / 2);
     check_running();
+    -> train_begin;
     wait_sets(updates);
+    -> train_end;
     // The quarter-rate run names its window apart, so that no figure comes
     // from two runs.
     $display("FIGURE %strain_from_ns %0d", quarter ? "quarter_" : "", train_from_ns);
@@ -810,7 +818,9 @@ module dpd_adapter_tb;
       if (core_cycle > core_release_cycle + START_BUDGET * 4)
         fail($sformatf("only %0d capture beats taken while stopped", beats_taken));
     end
+    -> quiet_begin;
     repeat (2000) @(posedge clk);
+    -> quiet_end;
     if (beats_taken != 2 * BEATS_PER_HALF)
       fail($sformatf("%0d capture beats taken while stopped", beats_taken));
     ring_read(ADDR_ID, data);
