@@ -563,6 +563,55 @@ core in reset meanwhile. A reset of the ring alone returns the ring registers
 to their defaults, and the node sends the defaults to the core once the ring
 reset ends.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each unit below the top level runs on its own gated ``clk`` from a
+``dpd_clock_gate``, nine gates at two lanes. A unit gate is open while its
+unit is in reset or has an operation, a result or a pipeline drain in flight,
+and closed in every other cycle, so a stopped block clocks no unit registers.
+
+.. list-table:: Unit gate enables
+   :header-rows: 1
+
+   * - Unit
+     - Open while
+   * - lane (one each)
+     - reset, an operation (``lane_op_valid``, one cycle behind the hub's),
+       ``r_valid``, ``inv_valid``, and for 20 cycles after its last operation
+   * - hub
+     - reset, an operation, a basis term or desired value, ``phi_swap``,
+       ``w_clear``, a coefficient read, and for 24 cycles after its last
+       operation
+   * - gain
+     - reset, an ``alpha`` term, any of its 14 stages, ``r_valid``
+   * - basis
+     - reset, a sample request until its ``sample_done``
+   * - capture (one per band)
+     - reset, a beat transfer, the energy pipeline, a half release, an SRAM
+       read until its data is registered, and the first cycle after reset
+   * - threshold store (one per band)
+     - reset, a basis read until its data is registered, a ring write on offer
+       and its acknowledge
+
+The lane drain covers the lane pipeline and the hub drain the hub's, with the
+write of the last row of ``w``. The following rules hold for the RTL and can
+be checked at the gate cells:
+
+* With training stopped, the init walk done and both capture halves full, no
+  unit gate gives an edge.
+* At quarter rate, one update gives each lane gate at most 1224 / LANES + 32
+  + 21 edges: its issue span, which stays within the bound on the interval,
+  the one-cycle delay of its operation and its drain. The hub gate gives at
+  most 1224 / LANES + 32 + 74 edges, because its drain, the update's 24 basis
+  terms and its 24 coefficient reads can each fall outside the issue span,
+  with one ``phi_swap`` and one ``w_clear``.
+* A lane clock never runs in a cycle in which the hub clock is stopped. A lane
+  operation comes one cycle after the hub's and its drain ends first, and
+  ``r_valid`` and ``inv_valid`` come inside the hub drain of an operation of
+  the same update (``inv_valid`` seven cycles after the last step 1
+  operation).
+
 Floorplan and grid
 ------------------
 
