@@ -8,7 +8,7 @@
 # each design acts as the other. Only exit 0 of both passes; a difference, no
 # answer within the budget or a refused input fails.
 
-MUTANT_PROOFS ?= 5 17 91 109
+MUTANT_PROOFS ?= 6 17 91 109
 MUTANT_DIR := build/mutant_proofs
 MUTANT_THREADS ?= 4
 MUTANT_WALL := 900
