@@ -20,6 +20,7 @@ include tests/scan/scan.mk
 include tools/equivalence.mk
 include doc/doc.mk
 include tests/views/views.mk
+include tests/gates/gates.mk
 
 .PHONY: all unit function early checks check-route ci signoff picture congestion-map route-probe
 
@@ -54,6 +55,7 @@ ci:
 	$(MAKE) model
 	$(MAKE) function
 	$(MAKE) unit
+	$(MAKE) gate-check gate-check-mutants
 	$(MAKE) xcheck
 	$(MAKE) checks
 	$(MAKE) scan-check
@@ -72,6 +74,7 @@ SIGNOFF_FLAGS ?=
 signoff: views
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) gate-check gate-check-mutants || failed="$$failed gate-check"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) xcheck-netlist NETLIST=$(FLOW_DIR)/final/dpd_adapter.v || failed="$$failed xcheck-netlist"; \
 	$(MAKE) checks || failed="$$failed checks"; \
