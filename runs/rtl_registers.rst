@@ -7,7 +7,7 @@ had failed on 2,037 register bits, and the configuration listed them under
 ``[[retimed]]``: the row and ``p`` stores of both lanes, 17 bits of the
 hub's ``e_im`` and the two entries of ``queue_band`` and ``queue_held`` in
 the coefficient port. Nothing in the flow retimes. We traced each one, and
-the RTL change after the freeze (commit 796054b) has its reason in this
+the RTL change after the freeze (commit 10075bc) has its reason in this
 finding of the RTL check.
 
 Cause
@@ -74,12 +74,21 @@ plus or minus 2**31, so the function is unchanged in every reachable state.
 The model's vectors and the testbench are unchanged. Synthesis now warns of
 no index in these three files. The two reads of ``lane_pi`` in the gain unit
 (``dpd_gain.sv`` lines 100 and 102) are still flagged. They are guarded by
-an int-valued ``lane_of`` and caused no difference, so that file was left
-as it is.
+an int-valued ``lane_of`` and caused no difference.
+
+Two more indexes could still leave their range in unreachable states, and
+were brought in range as well (commit 9daa0f1): the gain unit's ``lane_of``
+now returns exactly the lane bits, and the coefficient buffer's write slot,
+which the count and ``take`` could put at entry 3 of 3, is held at entry 2
+there (``a_buffer_room`` keeps it out of reach). The engine unit bench's
+lane sweep then failed at one lane: the new guards compared a bank against
+``3'(BANKS)``, which is 0 for eight banks, so every bank read went to bank 0.
+The guards now compare at full width (commit 07ee758), and the sweep passes
+from one to six lanes.
 
 The ``[[retimed]]`` entry was then removed from the configuration (commit
-c3b10ac), and ``golden_x: dont_care`` from the equivalence job (commit
-a22e531).
+9f7b3e5), and ``golden_x: dont_care`` from the equivalence job (commit
+996d0a0).
 
 Results
 -------
@@ -89,7 +98,7 @@ Results
 
    * - Run
      - Before (05d8ea2)
-     - After (a22e531)
+     - After (996d0a0)
    * - ``signoff run ... --only rtl``
      - PASS 7 of 7 with ``[[retimed]]``, 941 s, 16,438 of 17,734 registers
        proved, 1,296 points on random cycles. FAIL without it, 2,036 of
