@@ -37,7 +37,7 @@ module dpd_gain #(
   localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   function automatic logic [LANE_BITS-1:0] lane_of(input logic [2:0] lane);
-    return int'(lane) < LANES ? LANE_BITS'(lane) : '0;
+    return {1'b0, lane} < 4'(LANES) ? LANE_BITS'(lane) : '0;
   endfunction
 
   // UNIT CLOCK GATE

@@ -152,11 +152,11 @@ module dpd_lane #(
   // Indexes of the local stores and banks, kept in range for operations
   // that are not valid
   function automatic logic [ROW_BITS-1:0] row_of(input logic [4:0] row);
-    return int'(row) < ROWS ? ROW_BITS'(row) : '0;
+    return {1'b0, row} < 6'(ROWS) ? ROW_BITS'(row) : '0;
   endfunction
 
   function automatic logic [2:0] bank_of(input logic [2:0] bank);
-    return int'(bank) < BANKS ? bank : 3'd0;
+    return {1'b0, bank} < 4'(BANKS) ? bank : 3'd0;
   endfunction
 
   function automatic lane_op_t decode(input lane_op_t op);
