@@ -83,8 +83,11 @@ which the count and ``take`` could put at entry 3 of 3, is held at entry 2
 there (``a_buffer_room`` keeps it out of reach). The engine unit bench's
 lane sweep then failed at one lane: the new guards compared a bank against
 ``3'(BANKS)``, which is 0 for eight banks, so every bank read went to bank 0.
-The guards now compare at full width (commit 07ee758), and the sweep passes
-from one to six lanes.
+The guards then compared as integers (commit 07ee758), which mended the
+sweep but hid the bound from synthesis, which again warned that five reads
+of the stores and banks could pass their end. They now compare at a width
+one bit wider than the index (commit 781622b). Synthesis warns of no index
+in any file, and the sweep passes from one to six lanes.
 
 The ``[[retimed]]`` entry was then removed from the configuration (commit
 9f7b3e5), and ``golden_x: dont_care`` from the equivalence job (commit
