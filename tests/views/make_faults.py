@@ -9,7 +9,7 @@ FAULTS = {
     "pin_moved": ("dpd_adapter.lef", r"^FAIL pin cap0_tvalid: LEF M6 \(0 [0-9.]+ 0\.069 [0-9.]+\) against DEF M6"),
     "strap_dropped": ("dpd_adapter.lef", r"^FAIL supply VDD: DEF strap \(136\.28 "),
     "obstruction_hole": ("dpd_adapter.lef", r"^FAIL obstruction M3: 2 rectangles"),
-    "setup_edited": ("dpd_adapter_slow.lib", r"^FAIL slow bare +setup +cap0_tvalid +rise +66\.61 "),
+    "setup_edited": ("dpd_adapter_slow.lib", r"^FAIL slow bare +setup +cap0_tvalid +rise "),
     "output_edited": ("dpd_adapter_fast.lib", r"^FAIL fast bare +clk-to-out max +cap0_tready +rise "),
     "missing_lib": ("dpd_adapter_typical.lib", r"dpd_adapter_typical\.lib is missing"),
     "unparsed_line": ("dpd_adapter.lef", r"^FAIL .*dpd_adapter\.lef:[0-9]+: line not understood: PROPERTY"),
@@ -47,8 +47,12 @@ def edit(fault, text):
     if fault == "setup_edited":
         # The setup arc's first entry, read at zero slews, 20 ps longer
         start, end = pin_block(text, "cap0_tvalid")
-        block = replace_once(text[start:end], r"(timing_type : setup_rising;\s+rise_constraint\(\w+\) \{\s+values\(\")46\.61,",
-                             r"\g<1>66.61,")
+        block = text[start:end]
+        setup = re.search(r'timing_type : setup_rising;\s+rise_constraint\(\w+\) \{\s+values\("(-?[0-9.]+),', block)
+        if not setup:
+            sys.exit("make_faults: setup arc of cap0_tvalid not found")
+        value = float(setup.group(1)) + 20.0
+        block = block[:setup.start(1)] + f"{value:.2f}" + block[setup.end(1):]
         return text[:start] + block + text[end:]
     if fault == "output_edited":
         # The late clock-to-output arc (the group without sdf_cond), 15 ps longer
