@@ -316,15 +316,18 @@ banks). These are the platform's stand-in memories, with these limits:
 Not checked
 -----------
 
-* DRC ran on a sample of the die's windows (three draws of 76 of the 378
-  windows of 10 um), and how far the draws overlap was not counted
-  (Recorded sign-off run, After the run).
+* DRC ran on a sample of the die's windows. On the layout of commit
+  9d37913 the recorded sign-off run checked one draw of 76 of the 378
+  windows of 10 um. The two further draws that were run on the layout of
+  3395311 (Recorded sign-off run, After the run) were not repeated on this
+  one.
 * LVS traced metal and vias to the cells' pins. ASAP7 has no LVS deck here,
   so no device was extracted.
 * The kit states no antenna rules, so antennas were not checked.
-* The rtl check of sign-off is not a full proof (Recorded sign-off run,
-  Sign-off). The equivalence check proved the synthesized and routed
-  netlists equal to the RTL.
+* The rtl check of sign-off is not a full proof. In the recorded sign-off
+  run of 9d37913, 1,051 of its 61,977 compare points rest on 20,000 random
+  cycles (Release sign-off). The equivalence check proved the synthesized
+  and routed netlists equal to the RTL.
 * One set of extraction rules serves every corner.
 * The IR drop is static only. Dynamic drop and electromigration were not
   analysed.
@@ -333,19 +336,24 @@ Not checked
 * Scan test patterns and fault coverage, as above.
 * Signal pins were checked on the block's side only. Nothing was routed to
   them from a top level, and no copy was placed beside another.
-* The sign-off command's release form was not run.
+* The sign-off command's release form is not among the figures here. The
+  release run on the same build is recorded in Release sign-off.
 
 Recorded figures
 ----------------
 
-All figures in this section are from the recorded sign-off run, ``make
-signoff SIGNOFF_FLAGS=--record`` on commit 3395311 (Recorded sign-off run).
-The flow's reports are in ``build/flow``, the project checks in
-``build/checks`` and the sign-off figures in
+All figures in this section are from the recorded sign-off run of commit
+9d37913, ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean
+checkout (Release sign-off). The flow's reports are in ``build/flow``, the
+project checks in ``build/checks`` and the sign-off figures in
 ``build/signoff/dpd_adapter/report.json`` of that build. The power ratios
-were repeated by ``make power-ratios`` after the run with the same figures
-(Power runs). A rebuild changes all of them, and the three tables below are
-the ones to refresh.
+come from ``make power-ratios`` within the same run (Power runs). Every step
+of that run passed except the fault target of the view check, whose copy of
+the slow view searched for a Liberty value of the older views. The fault
+target passed on the same build once its script read the value from the
+view (commit 2c789ca, test script only), and the view check itself had
+passed in the run (Hand-off views loaded in a top). A rebuild changes all
+of these figures, and the three tables below are the ones to refresh.
 
 .. list-table:: Clock insertion delay, ps
    :header-rows: 1
@@ -356,29 +364,29 @@ the ones to refresh.
      - Fast
      - Source
    * - ``clk``, mean at the port registers
-     - 362.6
-     - 266.4
-     - 212.8
+     - 370.4
+     - 274.4
+     - 220.6
      - sign-off, ``clock_arrival_clk_func_<corner>_ns``
    * - ``clk``, over all 19,127 registers, min / mean / max
-     - 350.7 / 375.9 / 397.7
-     - 258.4 / 275.4 / 289.8
-     - 206.7 / 219.9 / 232.7
+     - 357.2 / 383.8 / 403.9
+     - 263.3 / 283.6 / 300.3
+     - 209.6 / 228.0 / 242.9
      - ``clock_<corner>.rpt``
    * - ``ring_clk``, mean at the port registers
-     - 181.8
-     - 133.1
-     - 105.5
+     - 188.3
+     - 137.8
+     - 109.3
      - sign-off, ``clock_arrival_ring_clk_func_<corner>_ns``
    * - ``ring_clk``, over all 614 registers, min / mean / max
-     - 173.7 / 178.5 / 181.7
-     - 128.6 / 131.5 / 134.2
-     - 102.1 / 105.3 / 109.6
+     - 175.6 / 184.3 / 189.1
+     - 132.0 / 135.8 / 139.9
+     - 104.9 / 108.7 / 114.2
      - ``clock_<corner>.rpt``
    * - ``clk`` port skew (limit 42.6)
-     - 18.6
-     - 11.6
-     - 10.4
+     - 17.2
+     - 13.1
+     - 11.4
      - sign-off, clocks check
 
 .. list-table:: Timing, supply and power
@@ -388,22 +396,22 @@ the ones to refresh.
      - Value
      - Source
    * - Setup slack, func, slow / typical / fast
-     - +17.7 / +130.2 / +189.1 ps
+     - +27.0 / +156.6 / +215.1 ps
      - sign-off
    * - Hold slack, func, slow / typical / fast
-     - +15.7 / +9.7 / +4.8 ps
+     - +17.7 / +11.0 / +6.8 ps
      - sign-off
    * - Setup and hold slack, shift, worst
-     - +403.0 and +4.8 ps
+     - +396.1 and +6.8 ps
      - sign-off
    * - Clock skew, slow, and slew, typical
-     - 43.6 ps, 35.5 ps (limit 60)
+     - 38.9 ps, 25.7 ps (limit 60)
      - sign-off
    * - Static IR drop, ``VDD`` / ``VSS``
-     - 1.66% (11.6 mV) / 1.04% (7.3 mV), limit 3%
+     - 1.64% (11.5 mV) / 1.06% (7.4 mV), limit 3%
      - sign-off
    * - Power, sustained workload, typical
-     - 142.5 mW, of which 122.7 mW in the SRAMs (estimate)
+     - 142.2 mW, of which 122.6 mW in the SRAMs (estimate)
      - sign-off
    * - Standard-cell power ratios, idle and quarter rate
      - 8.7% (limit 15%) and 29.1% (limit 40%)
@@ -430,10 +438,11 @@ the ones to refresh.
      - not inverted
 
 The chain lengths are those of the stitch log (``build/flow/place/log.txt``),
-which the trace of ``make scan-check`` repeated
-(``build/checks/scan/netlist/chains.txt``). Together they hold all 19,741
-scan flops, and the shift of 1,452 cycles passed on every chain. The stitch
-built the ``scan_en`` tree of 1,093 buffers in four levels.
+which the floorplan check and the trace of ``make scan-check`` repeated
+(``build/checks/scan/netlist/chains.txt``). They are the same as on the
+layout of 3395311. Together they hold all 19,741 scan flops, and the shift
+of 1,452 cycles passed on every chain. The stitch built the ``scan_en`` tree
+of 1,093 buffers in four levels.
 
 Build notes
 -----------
@@ -444,12 +453,13 @@ the PINS section in full and checks that every section of the DEF holds the
 items that it declares and that the file reaches ``END DESIGN``. A DEF that
 it cannot read makes it exit with status 1 and leave the map as it was. The
 target does not depend on the DEF, so the layout must be built first. The
-map in this checkout was written from the final DEF of the recorded run,
-whose SHA-256 (28ccee94ca6bfe21, shown in the map) is the one that sign-off
-lists among its inputs.
+map in this checkout was written from the final DEF of the recorded sign-off
+run of 9d37913, whose SHA-256 (f87715deb4d8d881, shown in the map) is the one
+that sign-off lists among its inputs.
 
 ``make pin-map-check`` cuts a copy of the DEF in half and expects the
-generator to refuse it. On the DEF of the recorded run it did:
+generator to refuse it. On the DEF of the recorded sign-off run of 9d37913
+it did:
 
 .. code-block:: text
 
