@@ -7,13 +7,13 @@ quarter of the rate, and idle with the ring clock running. Idle must stay at
 or below 15% of the sustained workload and quarter rate at or below 40%, and
 at least 90% of the flops must sit behind clock gates.
 
-The figures here are from ``make power-ratios`` in the build of the recorded
-sign-off run, on the final layout of commit 3395311 (Recorded sign-off run).
-The target was run again after the sign-off with the testbench of commit
-72b2c9c, which prints the quarter-rate window under names of its own. That
-repeat wrote the files in ``build/checks/power/`` and gave the same windows
-and figures as the ``make signoff`` run on 3395311. The layout was not
-rebuilt for this record.
+The figures here are from the recorded sign-off run of commit 9d37913
+(Release sign-off), ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a
+clean checkout, which ran ``make power-ratios`` and ``make check-cells`` on
+its own final layout and wrote the files in ``build/checks/power/`` and
+``build/checks/cells.txt``. The earlier figures, from the layout of commit
+3395311 (Recorded sign-off run), are kept only in the table of ratios at the
+end of the results.
 
 Activity windows
 ----------------
@@ -49,33 +49,34 @@ Power measurement).
      - Interval
      - Window (ns)
    * - ``workload``
-     - 42,405 core cycles, 36.086 us, 48 coefficient sets
-     - 5,786 to 31,049
+     - 42,123 core cycles, 35.846 us, 48 coefficient sets
+     - 5,566 to 30,839
      - 617 cycles, 525.1 ns
-     - 18,417 to 22,618 (8 intervals)
+     - 18,202 to 22,403 (8 intervals)
    * - ``quarter``
-     - 60,019 core cycles, 51.076 us, 12 sets with ``THROTTLE`` = 2,576
-     - 6,006 to 30,705
+     - 59,725 core cycles, 50.826 us, 12 sets with ``THROTTLE`` = 2,576
+     - 5,776 to 30,485
      - 2,576 cycles, 2,192.2 ns
-     - 18,355 to 22,739 (2 intervals)
+     - 18,130 to 22,514 (2 intervals)
    * - ``idle``
-     - 12,416 core cycles, 10.566 us, stopped, 256 beats taken
+     - 11,993 core cycles, 10.206 us, stopped, 256 beats taken
      - none printed
      - none, no update runs
-     - 5,283 to 9,783 (middle of the run)
+     - 5,103 to 9,603 (middle of the run)
 
 The idle run has no update, so its window spans no interval. The core is
 stopped with both capture halves full and the ready low, and the ring clock
 runs through the whole run. Which ring frames fall inside its window was not
-looked at. The netlist runs print their own training windows, which differ
-from those of the RTL runs of sign-off (5,566 to 30,829 ns for the workload),
-and only the netlist runs' are used.
+looked at. In this run the netlist runs printed the same training windows
+as the RTL runs of sign-off (5,566 to 30,839 ns for the workload and 5,776 to
+30,485 ns for quarter rate). In the run of 3395311 they had differed by
+220 ns. Only the netlist runs' windows are used.
 
 Netlist, parasitics and corner
 ------------------------------
 
 * Netlist: ``build/flow/final/dpd_adapter.v``, the final netlist of the
-  recorded run, in the gate-level simulator at ``clk`` = 0.851 ns. The cell
+  recorded sign-off run of 9d37913, in the gate-level simulator at ``clk`` = 0.851 ns. The cell
   models are written by Yosys from the typical Liberty and carry no delays.
   The SRAM models are ``macros/*.sv``, with every register and memory word
   starting at zero.
@@ -87,7 +88,7 @@ Netlist, parasitics and corner
 * Constraints: ``constraints/func.sdc`` with the clocks propagated and
   ``scan_en`` held low.
 
-The session annotated 389,593 pin activities in each test. The
+The session annotated 392,200 pin activities in each test. The
 standard-cell power is the sum of the Sequential, Combinational and Clock
 groups of the power report. The Macro group is the SRAMs.
 
@@ -105,54 +106,60 @@ Results
      - SRAMs (estimate)
      - Total
    * - ``workload``
-     - 6.254
-     - 6.770
-     - 12.478
-     - 25.503
-     - 103.849
-     - 129.351
+     - 6.359
+     - 6.850
+     - 11.933
+     - 25.142
+     - 103.827
+     - 128.969
    * - ``quarter``
-     - 1.722
-     - 1.761
-     - 3.938
-     - 7.421
-     - 27.623
-     - 35.044
+     - 1.747
+     - 1.836
+     - 3.734
+     - 7.316
+     - 27.618
+     - 34.934
    * - ``idle``
-     - 0.362
-     - 0.277
-     - 1.572
-     - 2.212
+     - 0.366
+     - 0.356
+     - 1.461
+     - 2.183
      - 8.475
-     - 10.687
+     - 10.659
 
 From ``build/checks/power/ratios.txt``:
 
 .. code-block:: text
 
-   workload 25.503 mW
-   quarter 7.421 mW
-   idle 2.212 mW
+   workload 25.142 mW
+   quarter 7.316 mW
+   idle 2.183 mW
    idle/workload 8.7 % (limit 15 %) PASS
    quarter/workload 29.1 % (limit 40 %) PASS
    power_ratios: PASS
 
 The clock group is about half of the standard-cell power in the workload and
-quarter-rate runs, and 71% of it at idle, where the tree up to the clock
-gates still toggles and little else does.
+quarter-rate runs (47% and 51%), and 67% of it at idle, where the tree up to
+the clock gates still toggles and little else does.
 
 From ``build/checks/cells.txt``, written by ``make check-cells`` on the final
-netlist in the ``make signoff`` run on 3395311 (``scripts/check_cells.py``):
+netlist in the same run (``scripts/check_cells.py``):
 
 .. code-block:: text
 
+   cells 98050
+   cells_L 77038
+   cells_R 3012
+   cells_SL 18000
+   slvt_share 18.4 % (limit 32 %)
    flops 19741
    flops_gated 19597
    gated_share 99.3 % (least 90 %)
-   slvt_share 13.3 % (limit 32 %)
 
 A flop counts as gated when a clock gate drives its clock pin through
-buffers and inverters only.
+buffers and inverters only. The flop and gated counts are the same as on the
+layout of 3395311, and the SLVT share of the cells rose from 13.3% there to
+18.4%.
 
 .. list-table:: The ratios across the change of measurement
    :header-rows: 1
@@ -172,9 +179,14 @@ buffers and inverters only.
      - 25.770 mW
      - 8.3%
      - 28.8%
-   * - recorded sign-off and the repeat
+   * - recorded sign-off run of 3395311 and its repeat
      - 3395311
      - 25.503 mW
+     - 8.7%
+     - 29.1%
+   * - recorded sign-off run of 9d37913
+     - 9d37913
+     - 25.142 mW
      - 8.7%
      - 29.1%
 
@@ -184,12 +196,12 @@ SRAM power
 The SRAMs are the platform's stand-in memories, which have typical views
 only, and their power is what those views state. It is an estimate, and it
 lies outside the standard-cell power that the targets name, so the ratios do
-not depend on it. At the workload the SRAMs draw 103.8 mW of the 129.4 mW
+not depend on it. At the workload the SRAMs draw 103.8 mW of the 129.0 mW
 in the window.
 
 The sign-off command's own power check read the whole workload run
-(35,836 ns, typical) and gave 142.5 mW, of which 122.7 mW in the SRAMs and
-19.9 mW in the cells. It includes reset, configuration and the first block,
+(35,846 ns, typical) and gave 142.2 mW, of which 122.6 mW in the SRAMs and
+19.6 mW in the cells. It includes reset, configuration and the first block,
 which the windows leave out, so it is not used for the ratios. The IR
 analysis uses the sign-off limits' SRAM estimates instead (integration
 notes, SRAM estimates).
