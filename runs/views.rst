@@ -15,7 +15,9 @@ written from).
 The check is ``make check-views`` (``tests/views/views.mk``). It reads the
 views in ``build/flow/views`` and the final DEF and database in
 ``build/flow/final``, and never rebuilds them, so it runs after
-``make views``. We ran it with four threads on copies of the recorded views:
+``make views``. The figures below are from the recorded sign-off run of
+commit 9d37913 (Release sign-off), whose ``make signoff`` ran the check on
+the views and final layout of that build:
 
 .. list-table:: Inputs of the run
    :header-rows: 1
@@ -23,22 +25,24 @@ views in ``build/flow/views`` and the final DEF and database in
    * - File
      - sha256 (first 12)
    * - ``views/dpd_adapter.lef``
-     - ``a8350777cf3f``
+     - ``ec4ebb5e680a``
    * - ``views/dpd_adapter_slow.lib``
-     - ``3f5eca9b6737``
+     - ``0e44b355f5eb``
    * - ``views/dpd_adapter_typical.lib``
-     - ``8f667cb24492``
+     - ``36de0a1dc80c``
    * - ``views/dpd_adapter_fast.lib``
-     - ``0e98d95a5b16``
+     - ``e13e6e943e03``
    * - ``views/dpd_adapter.sdc``
-     - ``e1f87153664f``
+     - ``0ea18f4053b4``
    * - ``final/dpd_adapter.def``
-     - ``28ccee94ca6b``
+     - ``f87715deb4d8``
    * - ``final/final.odb``
-     - ``59b108c96db7``
+     - ``4756d0760e84``
 
-The six sessions and the comparison took 7 s. The check printed
-``views: PASS``. Its full listing is ``build/checks/views/report.txt``.
+The six sessions and the comparison took about 6 s, going by the times of
+their output files. The check printed ``views: PASS``. Its full listing is
+``build/checks/views/report.txt``, and the same lines are in the log of the
+run.
 
 Abstract
 --------
@@ -98,8 +102,8 @@ views leave it to the top. Each figure is taken in two conditions:
 
 The tolerance is 1 ps on every arc. The four copies gave the same figure to
 0.01 ps in every case, and the block sessions reproduced the flow's own worst
-slacks of ``timing_CORNER.rpt`` (slow 21.56 and 1.68 ps, typical 134.38 and
-2.60 ps, fast 191.57 and -2.50 ps for setup and hold).
+slacks of ``timing_CORNER.rpt`` (slow 17.87 and 0.63 ps, typical 164.55 and
+1.27 ps, fast 220.74 and -1.65 ps for setup and hold).
 
 .. list-table:: View against block, bare condition, rising data (ps)
    :header-rows: 1
@@ -111,104 +115,104 @@ slacks of ``timing_CORNER.rpt`` (slow 21.56 and 1.68 ps, typical 134.38 and
      - fast
    * - ``cap0_tvalid``
      - setup
-     - 46.61 / 46.31
-     - 25.77 / 25.68
-     - 15.06 / 14.91
+     - 55.57 / 55.35
+     - 30.25 / 30.25
+     - 16.14 / 15.97
    * - ``cap0_tdata[0]``
      - setup
-     - -206.38 / -206.38
-     - -156.66 / -156.66
-     - -128.84 / -128.84
+     - -178.50 / -178.50
+     - -135.40 / -135.40
+     - -113.98 / -113.98
    * - ``cap1_tdata[127]``
      - setup
-     - -152.80 / -152.80
-     - -116.33 / -116.33
-     - -96.31 / -96.31
+     - -172.55 / -172.55
+     - -131.57 / -131.57
+     - -111.68 / -111.68
    * - ``coef_ready``
      - setup
-     - -5.52 / -5.52
-     - -9.79 / -9.79
-     - -13.20 / -13.20
+     - -53.12 / -53.12
+     - -52.26 / -52.26
+     - -49.26 / -49.26
    * - ``ring_in_valid``
      - setup (``ring_clk``)
-     - -50.06 / -50.06
-     - -43.72 / -43.72
-     - -39.31 / -39.31
+     - -35.17 / -35.17
+     - -30.00 / -30.00
+     - -28.67 / -28.67
    * - ``cap0_tvalid``
      - hold
-     - 265.51 / 265.51
-     - 196.26 / 196.26
-     - 158.25 / 158.25
+     - 274.44 / 274.44
+     - 207.44 / 207.44
+     - 169.21 / 169.21
    * - ``cap0_tdata[0]``
      - hold
-     - 291.01 / 291.01
-     - 214.46 / 214.46
-     - 172.67 / 172.67
+     - 264.43 / 264.44
+     - 197.57 / 197.57
+     - 160.73 / 160.73
    * - ``cap1_tdata[127]``
      - hold
-     - 247.72 / 247.72
-     - 181.63 / 181.62
-     - 144.19 / 144.19
+     - 265.84 / 265.84
+     - 198.67 / 198.67
+     - 161.83 / 161.83
    * - ``coef_ready``
      - hold
-     - 229.46 / 229.46
-     - 168.62 / 168.62
-     - 139.64 / 139.64
+     - 263.63 / 263.63
+     - 197.83 / 197.83
+     - 164.75 / 164.75
    * - ``ring_in_valid``
      - hold (``ring_clk``)
-     - 97.94 / 97.94
-     - 78.15 / 78.15
-     - 66.62 / 66.61
+     - 86.45 / 86.45
+     - 68.15 / 68.15
+     - 57.79 / 57.79
    * - ``cap0_tready``
      - clock-to-output, late
-     - 665.61 / 665.13
-     - 481.64 / 481.02
-     - 378.71 / 378.15
+     - 586.32 / 585.77
+     - 422.47 / 421.80
+     - 330.63 / 330.06
    * - ``coef_valid``
      - clock-to-output, late
-     - 471.10 / 470.63
-     - 345.76 / 345.48
-     - 274.09 / 273.83
+     - 478.65 / 478.18
+     - 355.35 / 355.05
+     - 284.80 / 284.53
    * - ``coef_data[0]``
      - clock-to-output, late
-     - 477.93 / 477.49
-     - 348.46 / 348.22
-     - 275.23 / 274.97
+     - 477.61 / 477.16
+     - 352.29 / 352.01
+     - 280.95 / 280.68
    * - ``coef_data[71]``
      - clock-to-output, late
-     - 486.04 / 485.58
-     - 353.68 / 353.41
-     - 278.94 / 278.69
+     - 475.98 / 475.52
+     - 352.17 / 351.91
+     - 282.09 / 281.83
    * - ``ring_out_valid``
      - clock-to-output, late (``ring_clk``)
-     - 341.45 / 341.02
-     - 246.97 / 246.71
-     - 193.25 / 193.03
+     - 340.50 / 340.08
+     - 244.58 / 244.31
+     - 190.32 / 190.10
    * - ``cap0_tready``
      - clock-to-output, early
-     - 475.52 / 475.52
-     - 345.71 / 345.72
-     - 272.64 / 272.64
+     - 484.49 / 484.50
+     - 352.18 / 352.18
+     - 277.48 / 277.47
    * - ``coef_valid``
      - clock-to-output, early
-     - 402.00 / 402.00
-     - 296.49 / 296.49
-     - 236.09 / 236.09
+     - 409.67 / 409.67
+     - 304.78 / 304.78
+     - 244.89 / 244.89
    * - ``coef_data[0]``
      - clock-to-output, early
-     - 407.06 / 407.06
-     - 298.99 / 299.00
-     - 237.40 / 237.39
+     - 405.70 / 405.70
+     - 300.86 / 300.85
+     - 241.10 / 241.10
    * - ``coef_data[71]``
      - clock-to-output, early
-     - 414.52 / 414.52
-     - 303.57 / 303.57
-     - 240.76 / 240.76
+     - 404.02 / 404.02
+     - 300.68 / 300.67
+     - 241.89 / 241.89
    * - ``ring_out_valid``
      - clock-to-output, early (``ring_clk``)
-     - 292.33 / 292.33
-     - 212.08 / 212.08
-     - 166.60 / 166.60
+     - 288.94 / 288.94
+     - 208.51 / 208.50
+     - 163.07 / 163.07
 
 .. list-table:: Largest difference of 40 arcs a condition (ps)
    :header-rows: 1
@@ -217,69 +221,102 @@ slacks of ``timing_CORNER.rpt`` (slow 21.56 and 1.68 ps, typical 134.38 and
      - bare
      - loaded
    * - slow
-     - 0.66
-     - 0.66
+     - 0.55
+     - 0.63
    * - typical
-     - 0.73
-     - 0.67
+     - 0.76
+     - 0.63
    * - fast
-     - 0.59
-     - 0.68
+     - 0.89
+     - 0.78
 
-The largest differences are the late clock-to-output of ``cap0_tready``
-(the view up to 0.73 ps later than the block) and the loaded setup of
-``cap0_tdata[0]`` (the view 0.68 ps shorter). The hold arcs are large
-because they hold the block's clock latency (about 376 ps at the slow corner)
-less the shortest input path. A top must therefore deliver ``cap0_tdata[0]``
-at least 291 ps after the clock edge at the block's ``clk`` pin, unless its
-own tree brings that pin's clock early by as much.
+The largest differences are the hold of ``cap0_tvalid`` for falling data at
+the fast corner (the view 0.89 ps longer than the block, 0.78 ps loaded), the
+late clock-to-output of ``cap0_tready`` (the view up to 0.76 ps later) and
+the loaded setup of ``cap0_tdata[0]`` (the view 0.64 ps shorter). The hold
+arcs are large because they hold the block's clock latency (384 ps on
+average at the slow corner) less the shortest input path. The largest hold
+arc sampled is that of ``cap0_tvalid`` for falling data, 279 ps at the slow
+corner. A top must therefore deliver ``cap0_tvalid`` at least 279 ps after
+the clock edge at the block's ``clk`` pin, unless its own tree brings that
+pin's clock early by as much.
 
 Derates
 -------
 
 The views' setup and hold arcs include the block's derates (0.95 early, 1.05
-late), but their clock-to-output arcs do not. In a first run the top took the
-clocks alone, and every clock-to-output arc missed the block by about 5%:
+late), but their clock-to-output arcs do not. In a first run, on the views
+of commit 3395311, the top took the clocks alone, and every clock-to-output
+arc missed the block by about 5%. The top now applies the hand-off SDC's two
+global ``set_timing_derate`` lines, which derate the block's delay arcs and
+leave its check arcs alone, and the figures agree. The run without derates
+was not repeated on the views of 9d37913, so that column holds the older
+views' figures only:
 
 .. list-table:: Clock-to-output of ``cap0_tready``, rising, bare (ps)
    :header-rows: 1
 
    * - Corner
-     - Block
-     - View, top without derates
-     - View, top with the SDC's derates
+     - Block, 3395311
+     - View without derates, 3395311
+     - View with the SDC's derates, 3395311
+     - Block, 9d37913
+     - View with the SDC's derates, 9d37913
    * - slow, late
      - 665.13
      - 633.91
      - 665.61
+     - 585.77
+     - 586.32
    * - slow, early
      - 475.52
      - 500.55
      - 475.52
+     - 484.50
+     - 484.49
    * - typical, late
      - 481.02
      - 458.71
      - 481.64
+     - 421.80
+     - 422.47
    * - fast, late
      - 378.15
      - 360.68
      - 378.71
+     - 330.06
+     - 330.63
 
-The early figure is exactly 0.95 of the view's arc. The top now applies the
-hand-off SDC's two global ``set_timing_derate`` lines, which derate the
-block's delay arcs and leave its check arcs alone, and the figures agree.
-A top under other derates, or none, sees the block's late outputs up to
-31 ps too early and its early outputs up to 25 ps too late at the slow
-corner, which is optimistic for both setup and hold. A top that also
-derates cell checks would count the derate twice on the inputs.
+On the older views the early figure without derates was exactly 0.95 of the
+view's arc. A top under other derates, or none, saw the block's late outputs
+up to 31 ps too early and its early outputs up to 25 ps too late at the slow
+corner, which is optimistic for both setup and hold. Taking the same factors
+on the slow arcs of 9d37913 gives about 27 ps and 25 ps (worked out from the
+table, not run). A top that also derates cell checks would count the derate
+twice on the inputs.
 
 Faults
 ------
 
 ``make check-views-faults`` writes seven bad copies of the views into
 ``build/checks/views_faults``, runs the check on each and passes only if
-each fails with the line that its fault should cause. It took 37 s. The
-printed lines below have their columns closed up.
+each fails with the line that its fault should cause.
+
+In the recorded sign-off run of 9d37913 the target caught the first three
+faults and then stopped while writing the fourth copy. Its script looked in
+the slow view for the setup value of ``cap0_tvalid`` that the views of
+3395311 held (46.61 ps), and the rebuilt view holds 55.57 ps:
+
+.. code-block:: text
+
+   make_faults: '(timing_type : setup_rising;\\s+rise_constraint\\(\\w+\\) \\{\\s+values\\(\\")46\\.61,' not found
+
+The script now reads the arc's own value and adds 20 ps to it (commit
+2c789ca, a change of the test script only). The target was then run again on
+the same build and views, and it passed with all seven faults caught, in
+about 33 s going by the times of its files. The lines below are from that
+run (``build/checks/views_faults/*/output.txt``), with their columns closed
+up.
 
 .. list-table:: Faults and what the check printed
    :header-rows: 1
@@ -287,15 +324,15 @@ printed lines below have their columns closed up.
    * - Fault
      - Printed
    * - ``cap0_tvalid`` moved two M6 tracks (0.128 um) up the west edge in the LEF
-     - ``FAIL pin cap0_tvalid: LEF M6 (0 112.384 0.069 112.416) against DEF M6 (0 112.256 0.069 112.288)``
+     - ``FAIL pin cap0_tvalid: LEF M6 (0 109.056 0.069 109.088) against DEF M6 (0 108.928 0.069 108.96)``
    * - one VDD strap left out of the LEF
      - ``FAIL supply VDD: DEF strap (136.28 2.151 136.96 130.149) has no LEF pin shape``
    * - a 10 um gap in the M3 obstruction
      - ``FAIL obstruction M3: 2 rectangles, core 96.158% covered, die 96.221%, open core area outside pins 1279.8 um2, first hole (100 2.16 110 130.14)``
    * - slow view, setup of ``cap0_tvalid`` at its first index 20 ps longer
-     - ``FAIL slow bare setup cap0_tvalid rise 66.61 46.31 20.30 spread 0.00 (tolerance 1.0 ps)``
+     - ``FAIL slow bare setup cap0_tvalid rise 75.57 55.35 20.22 spread 0.00 (tolerance 1.0 ps)``
    * - fast view, late clock-to-output of ``cap0_tready`` 15 ps longer
-     - ``FAIL fast bare clk-to-out max cap0_tready rise 394.46 378.15 16.32 spread 0.00 (tolerance 1.0 ps)``
+     - ``FAIL fast bare clk-to-out max cap0_tready rise 346.38 330.06 16.33 spread 0.00 (tolerance 1.0 ps)``
    * - typical view missing
      - ``check-views: .../missing_lib/views/dpd_adapter_typical.lib is missing``
    * - a ``PROPERTY`` line in a LEF pin
@@ -312,8 +349,10 @@ Not checked
   latency arcs) were not compared with the block.
 - Only ten of the block's 371 timed ports were sampled, at two conditions.
   The tables between their index points were not swept.
-- Hold at the fast corner misses by 2.50 ps on two endpoints in the flow's
-  own report, and the block session reproduced it. The check compares the
-  views with the block, and does not judge the block's slack.
+- Hold at the fast corner misses by 1.65 ps on two endpoints (3.09 ps in
+  all) in the flow's own report, and the block session reproduced it. The
+  check compares the views with the block, and does not judge the block's
+  slack. The timing of sign-off gave a hold slack of +6.8 ps at that corner
+  in the same run.
 - The GDS, netlist and SPEF were not opened, apart from the SPEF read in
   the block sessions.
