@@ -2,21 +2,21 @@ name,figure,value
 dpd_adapter,bench_lanes,2
 dpd_adapter,bench_quarter_cycles,2576
 dpd_adapter,bench_quarter_train_from_ns,5776
-dpd_adapter,bench_quarter_train_to_ns,30475
+dpd_adapter,bench_quarter_train_to_ns,30485
 dpd_adapter,bench_train_from_ns,5566
-dpd_adapter,bench_train_to_ns,30829
+dpd_adapter,bench_train_to_ns,30839
 dpd_adapter,bench_update_cycles,617
-dpd_adapter,cell_area_um2,16335.8
+dpd_adapter,cell_area_um2,16381.2
 dpd_adapter,core_area_um2,33310.6
 dpd_adapter,die_area_um2,35006.6
 dpd_adapter,excepted_endpoints,1374
 dpd_adapter,exceptions,14
-dpd_adapter,hold_slack_ns,0.004766
+dpd_adapter,hold_slack_ns,0.006837
 dpd_adapter,max_delays_ns,0.851
 dpd_adapter,period_ns,0.851
-dpd_adapter,power_mw,142.526
-dpd_adapter,setup_slack_ns,0.017655
-dpd_adapter,synth_cells,81270
+dpd_adapter,power_mw,142.185
+dpd_adapter,setup_slack_ns,0.027042
+dpd_adapter,synth_cells,80177
 dpd_adapter,timed_endpoints,87449
 dpd_adapter,update_cycles_over_bound,-27
-dpd_adapter,wire_length_um,610813
+dpd_adapter,wire_length_um,629631
