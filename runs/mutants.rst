@@ -53,7 +53,7 @@ twelve runs twice:
   ``BENCH_RTL`` on a patched copy of ``rtl/`` for each survivor and one
   unpatched copy (``a_inv_range`` was removed from the copy of 105, where it
   fires in reset),
-* in Verilator, rebuilt from the sign-off's own ``mutated.v`` of the lead's
+* in Verilator, rebuilt from the sign-off's own ``mutated.v`` of the first
   run with the copy of the bench, random start (``+verilator+rand+reset+1``),
   once with ``+signoff_mutant=150`` (no mutant) and once with each survivor's
   number.
@@ -204,7 +204,7 @@ The bench changed by four events only, so the draw was run again on it:
    :header-rows: 1
 
    * - Draw
-     - Lead's run (``mutants_new``)
+     - Run on the RTL of 07ee758 (``mutants_new``)
      - Bench with events (``mutants_h7``)
    * - All modules (bar 85%)
      - 26 of 30
@@ -221,6 +221,11 @@ The rerun passed in 509 s:
    PASS  mutants      2 of 2 items passed, 509 s
 
 The gate check runs outside the sign-off, so it does not change these counts.
+
+The recorded sign-off run of the release design (commit 9d37913, whose index
+guards compare at a wider width than those of 07ee758) gave the same counts
+with the same eight survivors, and its ``make signoff`` ran
+``gate-check-mutants`` with all four caught.
 
 Open
 ----
