@@ -87,3 +87,33 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,336
      - ``signoff_recorded.rst``
+   * - layout of the in-range RTL, sign-off slack check
+     - 07ee758
+     - sign-off slack failed: hold at FF -0.4 ps on an SRAM address input
+     - +17.9 (flow)
+     - 0
+     - -0.4 (FF)
+     - 211 tracks, no edge short
+     - 0 router
+     -
+     - ``signoff_release.rst``
+   * - recorded sign-off of the release
+     - 9d37913
+     - SIGNOFF PASS, 28 checks; own checks pass but the view fault target (mended in 2c789ca)
+     - +27.0
+     - 0
+     - +6.8 (FF)
+     - 172 tracks before detailed routing, no edge short
+     - 0 router, 0 judged in the deck
+     - 16,381
+     - ``signoff_release.rst``
+   * - release run
+     - 2c789ca (design of 9d37913)
+     - not finished when recorded
+     - +27.0
+     - 0
+     - +6.8 (FF)
+     - as above
+     - as above
+     - 16,381
+     - ``signoff_release.rst``

@@ -13,73 +13,92 @@ scan and fine-grained clock gating.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of commit 3395311: capture SRAMs at the
-west edge, band 0's eight matrix banks along the north edge and band 1's
-along the south edge in back-to-back pairs, the hub column in the middle.
+The picture is the routed design of the release (commit 9d37913): capture
+SRAMs at the west edge, band 0's eight matrix banks along the north edge and
+band 1's along the south edge in back-to-back pairs, the hub column in the
+middle.
 
 ## Status
 
-**SIGNOFF PASS** on the layout of commit 3395311: `make signoff
-SIGNOFF_FLAGS=--record` rebuilt the block from synthesis to GDS and the
-hand-off views, the sign-off command passed 28 checks (frozen, antenna,
-rebuilt, levels, faults and record not applicable) and wrote
-`runs/signoff.csv`, and every own check passed. The record is
-`runs/signoff_recorded.rst`; `signoff/pending` is empty.
+**Release 1.0 is commit 2c789ca.** The release run of the sign-off command on it (`signoff run --release`) had not finished when this status was written, so the release is not signed off yet.
 
-**RTL freeze** is declared at commit 3395311. The RTL (`rtl/`, the macro
-models in `macros/` and `design.json`) is that of commit d66a0cb, unchanged
-since. The outline that 66% utilization at the start of placement gives from
-the measured cell area (specification, floorplan and grid section) is now
-fixed: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
-(33,311 um2). A later RTL change needs a reason from a report, a review or a
-failing test.
+**SIGNOFF PASS** on the layout of commit 9d37913: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout rebuilt the block from
+synthesis to GDS and the hand-off views, the sign-off command passed 28
+checks (frozen, antenna, rebuilt, levels, faults and record not applicable)
+and wrote `runs/signoff.csv`. Every own check passed except the hand-off
+view check's fault target, whose script looked for a figure of the older
+views. Commit 2c789ca mended that script alone, and the target then passed
+on the same build. The record is `runs/signoff_release.rst`;
+`signoff/pending` is empty.
+
+**RTL freeze** holds with one change after it, made for a reason from the
+sign-off's rtl check: every index of the RTL is now in range by
+construction, so the check passes without an exception list
+(`runs/rtl_registers.rst`). The outline is unchanged and held by a locked
+goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
+(33,311 um2), 65.91% utilization at the start of placement.
 
 | Area | State |
 |---|---|
-| Specification, interface notes, review table, integration notes | done (`doc/`) |
+| Specification, interface notes, review table, integration notes, pin map | done (`doc/`) |
 | Reference model and its checks | done, `make model` |
-| RTL at full size, LANES = 2 | done; frozen at 3395311 |
-| Testbench, 12 runs, bit-exact against the model | passes |
-| Coverage and mutants | pass (99.87% lines, 98.35% branches; 26 of 30 and 16 of 20 mutants) |
+| RTL at full size, LANES = 2 | done; every index in range by construction |
+| Testbench, 12 runs, bit-exact against the model | passes in the team's simulator and in the sign-off's |
+| Narrowing edges and ties of t, u, P, g and w | engine unit case, 180 vectors; 23 planted faults each caught |
+| Unit clock gates | specified; `make gate-check` passes and catches mutants 12, 21, 93 and 105 |
+| Coverage and mutants | pass (99.87% lines, 98.36% branches; 26 of 30 and 16 of 20 mutants) |
 | Constraints, both modes | `signoff run --early` passes on the placed design |
 | Floorplan, grid, scan, placement, clock tree, routing, ECO, GDS, views | done |
-| Equivalence of the synthesized and routed netlists | proved |
+| Hand-off views loaded in a top | `make check-views` passes at every corner (`runs/views.rst`) |
+| Equivalence of the synthesized and routed netlists | proved, without don't-care on the reference |
 | Four-state reset check, scan shift check | pass on the RTL and the netlists |
-| Power ratios | pass: idle 8.7%, quarter rate 29.1% |
-| Full sign-off | SIGNOFF PASS, recorded (`runs/signoff_recorded.rst`) |
+| Power ratios | pass: idle 8.7%, quarter rate 29.1% (`runs/power.rst`) |
+| CI | 920 s on a clean checkout (`runs/ci.rst`) |
 
-Open, and listed as weaknesses rather than misses: eight mutants survive
-(5, 12, 17 and 21 over all modules; 91, 93, 105 and 109 in control logic),
-each with the reason in `runs/function_two_lanes.rst` and no better test
-written yet; the saturation case cannot reach the t, u, P, g and w
-saturations; the rtl check rests 1,296 of its 55,866 compare points on random
-cycles (the equivalence proof covers them); DRC ran on 76 of the 378
-windows in each run (the recorded run's draw and the draws of seeds 2 and 3,
-all clean; their overlap was not counted); the SRAM power and timing are those of their typical views.
-The testbench's quarter-rate window figures were renamed after the run, and
-the bench figures were recorded again with `--only bench`.
+Open, and listed as weaknesses rather than misses:
+
+* Eight mutants survive in the sign-off's count (6, 12, 17 and 21 over all
+  modules; 91, 93, 105 and 109 in control logic), since its bench sees only
+  ports and none of them changes a port in any cycle of the twelve runs. The
+  clock-gate check outside that bench catches 12, 21, 93 and 105. Proofs of
+  6 and 109 with the equivalence tool were undecided, and none was run for
+  17 and 91 (`runs/mutants.rst`).
+* The rtl check rests 1,051 of its 61,977 compare points (multiplier
+  products and squares) on random cycles; the equivalence proof covers them.
+* DRC ran on 76 of the 378 windows of the release layout. Two more draws
+  were run on the earlier layout of 3395311 only.
+* The SRAM power and timing are those of their typical views, so they are
+  estimates.
+* Global routing ends 172 tracks over the adjusted capacity (25% layer
+  reserve) on 172 edges before detailed routing, with no edge short of
+  physical tracks. The edges lie in the logic and over the top bank pairs,
+  not in the pin channels (`runs/route_congestion.rst`).
+* The timing views carry the block's derates on their setup and hold arcs but
+  not on their clock-to-output arcs, so a top must apply the hand-off SDC's
+  derates to the block's delay arcs only (`doc/integration.rst`).
 
 ## Targets and results
 
-Figures come from the recorded sign-off run of commit 3395311
-(`runs/signoff_recorded.rst`) unless the source says otherwise.
+Figures come from the recorded sign-off run of commit 9d37913
+(`runs/signoff_release.rst`) unless the source says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps, uncertainty 26 ps | +17.7 ps worst slack | sign-off, slack |
-| Hold in func at FF, 8 ps uncertainty | no violation | +4.8 ps | sign-off, slack |
-| Shift mode, 10 ns, setup and hold | no violation | setup +403.0 ps, hold +4.8 ps | sign-off, slack |
+| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps, uncertainty 26 ps | +27.0 ps worst slack | sign-off, slack |
+| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | sign-off, slack |
+| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | sign-off, slack |
 | Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | sign-off, goals |
-| Outline | 2:1, long edge east-west | die 264.6 x 132.3 um, core 260.28 x 127.98 um | sign-off, placement |
-| Start utilization | 66% | 66.19% | `scripts/check_floorplan.py` |
-| Placed cells | about 85,000 | 96,621 in the final layout (81,270 synthesized) | sign-off, placement and size |
-| Router markers, overflow | none | 0 markers; global route ends with 191 tracks over on 188 edges, no edge short of tracks | sign-off, routing; global route log |
+| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | sign-off, placement and goals |
+| Start utilization | 66% | 65.91% | `scripts/check_floorplan.py` |
+| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | sign-off, placement and size |
+| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | sign-off, routing; global route log |
 | DRC | no rule beyond a stock block's | 0 judged markers | sign-off, drc |
-| SLVT share | at most 32% | 13.3% | `scripts/check_cells.py`, final netlist |
+| SLVT share | at most 32% | 18.4% | `scripts/check_cells.py`, final netlist |
 | Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | `scripts/check_cells.py`, final netlist |
-| Clock tree, typical corner | slew at most 60 ps | 35.5 ps | sign-off, clocks |
-| Static IR drop | 3% per rail | VDD 1.66% (11.6 mV), VSS 1.04% | sign-off, ir |
-| Idle power / full load | at most 15% | 8.7% | `scripts/power_ratios.py`, 25.50 mW sustained |
+| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | sign-off, clocks |
+| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | sign-off, ir |
+| Idle power / full load | at most 15% | 8.7% | `scripts/power_ratios.py`, 25.14 mW sustained |
 | Quarter rate / full load | at most 40% | 29.1% | `scripts/power_ratios.py` |
 
 SRAM timing views are typical only, so every figure that rests on them is an
@@ -92,19 +111,23 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the model checks, the sign-off command's lock, design, bench,
-coverage and mutant groups, the unit benches, the flow at full size as far as
-it goes, the equivalence check of the last netlist against the RTL, the early
+coverage and mutant groups, the unit benches, the clock-gate check and its
+mutant cases, the flow at full size as far as it goes, the equivalence check of the last netlist against the RTL, the early
 constraint check on the placed design and the floorplan check. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the reference model's own checks (`make model-faults` plants a fault for each) |
-| `make bench` | the twelve testbench runs |
+| `make bench` | the twelve testbench runs in the team's simulator |
+| `make gate-check` | the testbench with the clock-gate watchers; `gate-check-mutants` plants four mutants |
 | `make unit` | the unit benches of the capture and basis, the update engine and the ring |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make xcheck` | the four-state reset check |
 | `make scan-check` | the scan shift simulation through every chain |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make check-views` | the views loaded in a small top against the final DEF and the block's timing; `check-views-faults` plants seven faults |
+| `make pin-map` | the pin map `doc/pin_map.rst` from the final DEF |
+| `make congestion-map` | where the last global route's overflowing edges lie (`runs/congestion.png`) |
 | `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks; `SIGNOFF_FLAGS=--record` records it |
 
 `build/` is a plain folder in a clean checkout. `THREADS` (default 4) pins the
@@ -117,7 +140,8 @@ that it runs. Synthesis, layout, simulation and equivalence use the team's
 tools, which are named only in `tools/`; `tools/README.rst` gives their
 versions and which tool runs each step. The rest is open: OpenROAD for the
 pictures and the early reads, KLayout for the GDS merge, Verilator for the
-testbench, Python 3 with NumPy for the model.
+sign-off command's own bench runs and some unit-bench runs, Python 3 with
+NumPy for the model.
 
 ## Layout of the repository
 
