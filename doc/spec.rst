@@ -622,10 +622,12 @@ estimate of the taps, at 66% utilization and a 2:1 aspect ratio. At two lanes
 this gives (14,433 + 7,479 + 118) / 0.66 = 33,377 um2 of core, 260.28 x
 127.98 um (474 rows), inside a die of 264.60 x 132.30 um with a 2.16 um
 margin. Rounded to the site and row grid, the core is 33,311 um2 and the die
-35,007 um2, and the placed design starts at 66.19% utilization. This outline
-is frozen with the RTL: a later RTL change needs a reason from a report, a
-review or a failing test, and keeps the outline unless that reason says
-otherwise.
+35,007 um2, and the placed design started at 66.19% utilization. This
+outline is frozen with the RTL: a later RTL change needs a reason from a
+report, a review or a failing test, and keeps the outline unless that reason
+says otherwise. The in-range indexes of the release RTL synthesize slightly
+smaller. The same derivation still rounds to 474 rows of the same width, so
+the outline is unchanged, and placement starts at 65.91%.
 
 The capture SRAMs stand side by side at the west edge, pins east towards the
 basis generator. The threshold SRAMs sit east of them at the north and south
