@@ -109,7 +109,7 @@ in ``func`` mode unless the stage says otherwise.
      - ``signoff_release.rst``
    * - release run
      - 2c789ca (design of 9d37913)
-     - not finished when recorded
+     - SIGNOFF PASS under the release bars, 29 checks, record 23 of 23
      - +27.0
      - 0
      - +6.8 (FF)

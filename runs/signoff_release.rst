@@ -1,16 +1,16 @@
 Release sign-off
 ================
 
-Release 1.0 is commit 9d37913 for the design. Two runs were made on it from a
-clean clone with an empty ``build`` folder (a link to a new folder under
-``/var/cache``), four threads each:
+Release 1.0 is commit 2c789ca, whose design files are those of 9d37913. Two
+runs were made from a clean clone with an empty ``build`` folder (a link to a
+new folder under ``/var/cache``), four threads each:
 
 #. ``make signoff SIGNOFF_FLAGS=--record THREADS=4``: every stage from
    synthesis to the hand-off views, ``signoff run signoff/dpd_adapter.toml -j 4
    --record``, then the own checks. Wall time 5,094 s.
 #. ``signoff run signoff/dpd_adapter.toml --release -j 4 --out
    build/signoff/release`` on the same build, after the checkout was moved to
-   commit 2c789ca (see below).
+   commit 2c789ca (see below). Wall time 4,418 s.
 
 What changed since the last record
 ----------------------------------
@@ -115,7 +115,22 @@ all seven faults. The design files of 2c789ca are those of 9d37913.
 Release run
 -----------
 
-The release run had not finished when this record was written.
+The release run judged the build of the recorded run with the release bars:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, crossings, equiv, lvs,
+         parasitics, electrical, slack, corners, routing, bench, power,
+         coverage, ir, macros, rtl, constrained, exceptions, clocks, sdc, drc,
+         gatesim, mutants, goals
+   PASS  record       23 of 23 items passed, 0 s
+   N/A   frozen, rebuilt, antenna, levels, faults
+   SIGNOFF PASS dpd_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the recorded run (setup +27.0 ps, hold +6.8 ps,
+142.19 mW, 80,177 synthesized cells, update interval 27 below the bound), and
+the record check found all 23 within 2% of ``runs/signoff.csv``. Mutants gave
+the same 26 of 30 and 16 of 20 with the same survivors.
 
 Open at release
 ---------------

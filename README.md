@@ -20,7 +20,7 @@ middle.
 
 ## Status
 
-**Release 1.0 is commit 2c789ca.** The release run of the sign-off command on it (`signoff run --release`) had not finished when this status was written, so the release is not signed off yet.
+**Release 1.0 is commit 2c789ca.** `signoff run signoff/dpd_adapter.toml --release` on it gave **SIGNOFF PASS** under the release bars: 29 checks passed, among them record (23 of 23 figures within 2% of `runs/signoff.csv`), and frozen, antenna, rebuilt, levels and faults had nothing to judge. Its design files are those of commit 9d37913, on which the recorded run below was made; 2c789ca changed only a test script and records.
 
 **SIGNOFF PASS** on the layout of commit 9d37913: `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout rebuilt the block from
