@@ -21,6 +21,7 @@ include tools/equivalence.mk
 include doc/doc.mk
 include tests/views/views.mk
 include tests/gates/gates.mk
+include eco/eco1/eco.mk
 
 .PHONY: all unit function early checks check-route ci signoff picture congestion-map route-probe
 

@@ -169,6 +169,12 @@ domain. Unused bits read as zero and are ignored on write.
      -
      - 31:0 number of updates run before the first update that used the
        last control values received
+   * - 0x09
+     - ``SKIPPED`` (release 1.1)
+     - read
+     - 0
+     - 31:16 band 1, 15:0 band 0: update slots skipped because the band was
+       silent, each modulo 2^16
    * - 0x80 .. 0xFF
      - ``THRESHOLD``
      - write
@@ -179,3 +185,16 @@ domain. Unused bits read as zero and are ignored on write.
 A read of ``THRESHOLD`` or of an unlisted address, and a write to a read-only
 address, is answered with ``KIND`` 3 (refused). Status values are copied from
 the core continuously and can be a few ring cycles old.
+
+``UPDATES``, ``APPLIED`` and ``SKIPPED`` read 0 from a reset of either domain
+until the first status word after it has arrived, a few ring cycles after
+both resets have ended. Each frame reads one register, so two of them read in
+turn are not one snapshot, and an update or a skip can fall between the
+reads.
+
+``SKIPPED`` belongs to release 1.1 (see the specification's section on
+skipped-update counts). Its counts are cleared only by the core reset, so
+``INIT``, ``RUN`` = 0 and a ring reset alone leave them. A read during the
+core reset returns 0, and so does the first read after it until fresh status
+has arrived. Release 1.0 answers a read of 0x09 with ``KIND`` 3 (refused), and
+both releases refuse a write to it.

@@ -341,6 +341,39 @@ requested complete. ``RUN`` = 1 resumes from the next sample of the current
 half. ``INIT`` is a command: the next sample boundary runs the init walk
 first.
 
+Skipped-update counts (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 counts, for each band, the update slots that the silent-band rule
+skips, so that firmware can tell a silent observation path from a stalled
+core (``UPDATES`` counts only the updates that ran). The sequencer decides a
+skip when a sample's buffers move to the hub (the swap): band b of that
+sample is skipped if the sample's silent flag b is set. In that cycle the
+count of band b goes up by one, so a sample with both bands silent counts
+once in each. A sample that is requested but not swapped (a stop, an init
+walk, a reset) is not counted.
+
+* Each count is 16 bits and wraps from 0xFFFF to 0. With both bands silent
+  a skip comes every 48 to 120 cycles, so a saturating count would stop
+  within a few milliseconds. Firmware compares two reads taken less than
+  65,536 skips apart.
+* Only the core reset clears the counts. ``INIT``, ``RUN`` = 0 and a ring reset
+  leave them.
+* Each count has its own ``dpd_clock_gate``, open in a cycle with a skip of
+  its band and while the core reset is asserted, so that the reset reaches
+  it. No unit gate serves, because the sequencer has none and the enables of
+  its other register groups stay low in reset.
+* The counts travel to the ring in the status word, whose bits 102:71 they
+  take (31:16 band 1, 15:0 band 0). The handshake, its synchronizers and the
+  held-word rule are those of release 1.0.
+
+The register ``SKIPPED`` (0x09) shows the counts as the last status word
+brought them, and reads 0 until the first status word after a reset of either
+domain has arrived, like ``UPDATES``. Each ring frame reads one register, so
+``UPDATES``, ``APPLIED`` and ``SKIPPED`` read in turn are at least 14 ring
+cycles apart and are not one snapshot. Release 1.0 refuses a read of 0x09,
+which firmware can use to tell the releases apart; ``ID`` is the same in both.
+
 The ``THROTTLE`` register gives the least number of cycles from the first
 matrix read of one update to the first matrix read of the next. Zero leaves
 the natural interval. The quarter-rate workload uses ``4 * 338 = 1352``.
@@ -595,7 +628,9 @@ and closed in every other cycle, so a stopped block clocks no unit registers.
        and its acknowledge
 
 The lane drain covers the lane pipeline and the hub drain the hub's, with the
-write of the last row of ``w``. The following rules hold for the RTL and can
+write of the last row of ``w``. Release 1.1 adds the two gates of the skip
+counts in the sequencer, each open in the core reset and in a cycle with a
+skip of its band. The following rules hold for the RTL and can
 be checked at the gate cells:
 
 * With training stopped, the init walk done and both capture halves full, no
@@ -851,3 +886,7 @@ Ring node and core (``dpd_ring_node``, ``dpd_cdc_handshake`` and the core side):
      - sequencer
      - status channel
      - status fields of the ``STATUS``, ``UPDATES`` and ``APPLIED`` registers
+   * - ``stat_skipped[31:0]`` (release 1.1)
+     - sequencer
+     - status channel
+     - the skip counts of the ``SKIPPED`` register, 31:16 band 1, 15:0 band 0
