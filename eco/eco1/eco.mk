@@ -7,7 +7,7 @@
 ECO1          := eco/eco1
 ECO1_DIR      := build/eco1
 ECO1_SRC      := $(ECO1_DIR)/src
-ECO1_PATCHES  := $(ECO1)/rtl.patch $(wildcard $(ECO1)/bench.patch)
+ECO1_PATCHES  := $(ECO1)/rtl.patch $(wildcard $(ECO1)/bench.patch $(ECO1)/checks.patch)
 ECO1_RTL       = $(addprefix $(ECO1_SRC)/,$(FLOW_RTL))
 ECO1_SYNTH    := $(ECO1_DIR)/synth
 ECO1_NETLIST  := $(ECO1_SYNTH)/dpd_adapter.v
@@ -15,9 +15,11 @@ ECO1_NETLIST  := $(ECO1_SYNTH)/dpd_adapter.v
 .PHONY: eco1-src eco1-synth
 
 # PATCHED COPY
-# The RTL, the bench and the unit benches are copied and patched. The copy is
-# made again when a patch or a copied file changes.
-ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tests/unit/*.sv))
+# The RTL, the bench, the unit benches and the gate and reset checks are
+# copied and patched. The copy is made again when a patch or a copied file
+# changes.
+ECO1_TESTS  := tests/unit tests/gates tests/xcheck
+ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh $(addsuffix /*,$(ECO1_TESTS))))
 
 $(ECO1_SRC)/inputs.sha256: FORCE
 	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO1_COPIED)
@@ -26,7 +28,7 @@ $(ECO1_SRC)/.done: $(ECO1_SRC)/inputs.sha256
 	@rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $@
 	@mkdir -p $(ECO1_SRC)/tests
 	@cp -r rtl tb $(ECO1_SRC)/
-	@cp -r tests/unit $(ECO1_SRC)/tests/
+	@cp -r $(ECO1_TESTS) $(ECO1_SRC)/tests/
 	@for patch in $(ECO1_PATCHES); do \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
 	done
