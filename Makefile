@@ -5,6 +5,7 @@ export THREADS
 
 SIGNOFF ?= signoff
 CONFIG := signoff/dpd_adapter.toml
+ECO1_CONFIG := signoff/dpd_adapter_eco1.toml
 SIGNOFF_OUT := build/signoff
 
 .DEFAULT_GOAL := all
@@ -23,7 +24,7 @@ include tests/views/views.mk
 include tests/gates/gates.mk
 include eco/eco1/eco.mk
 
-.PHONY: all unit function early checks check-route ci signoff picture congestion-map route-probe
+.PHONY: all unit function early checks check-route ci eco1-ci signoff picture congestion-map route-probe
 
 all: views
 
@@ -64,11 +65,25 @@ ci:
 	$(MAKE) route
 	$(MAKE) check-route
 	$(MAKE) equivalence
+	$(MAKE) eco1-ci
+
+# Release 1.1: the patched copy and its bench, 1.0's own timing ECO and final
+# stage as the start, the ECO stage through routing with its router and
+# slack check, and the proof of the ECO netlist against the patched RTL.
+eco1-ci:
+	$(MAKE) eco1-src eco1-synth
+	$(MAKE) eco1-bench
+	$(MAKE) eco1-unit
+	$(MAKE) final
+	$(MAKE) eco1-layout
+	$(MAKE) eco1-check-route
+	$(MAKE) eco1-equivalence
 
 # FULL SIGN-OFF
 # Every stage to the hand-off views, the sign-off command, and the project's
-# own checks on the final layout. Each runs even if one before it failed, and
-# the target fails at the end if any did.
+# own checks on the final layout; then the same for release 1.1, the ECO on
+# that layout. Each runs even if one before it failed, and the target fails
+# at the end if any did.
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -85,6 +100,10 @@ signoff: views
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
 	$(MAKE) pin-map pin-map-check || failed="$$failed pin-map"; \
 	$(MAKE) check-views check-views-faults || failed="$$failed check-views"; \
+	$(MAKE) eco1-views || failed="$$failed eco1-layout"; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco1-sign-off"; \
+	$(MAKE) eco1-check-route || failed="$$failed eco1-check-route"; \
+	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

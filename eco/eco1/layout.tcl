@@ -294,6 +294,15 @@ foreach record $eco_rewired {
     puts $out "rewired [join $record { }]"
 }
 close $out
+set new_out [open $stage_dir/new_cells.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] && [[$inst getMaster] getName] ni $fill_masters} {
+        puts $new_out "$name [[$inst getMaster] getName] [$inst getLocation]"
+    }
+}
+close $new_out
+
 # The database and DEF were written before the last extraction, which drops
 # the router's patches in memory.
 file copy -force $stage_dir/routed.odb $stage_dir/eco.odb
