@@ -142,3 +142,11 @@ eco1-check-route-faults: $(ECO1_DB)
 	  if python3 $(ECO1)/check_stage.py $(ECO1_DIR)/faults/stage/$$fault; then \
 	    echo "eco1-check-route-faults: the check passed the $$fault fault"; exit 1; fi; \
 	done; echo "eco1-check-route-faults: both faults failed the check, as they must"
+
+# PICTURE OF THE ECO REGION
+# New cells in red among the 1.0 cells in grey, SRAMs in blue.
+eco1-picture: $(ECO1_FINAL_DB)
+	python3 $(ECO1)/region_picture.py --def $(ECO1_DEF) --new $(ECO1_FLOW)/eco/new_cells.txt --svg $(ECO1_DIR)/region.svg \
+	  --lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+	convert $(ECO1_DIR)/region.svg -resize 70% -colors 32 runs/eco1_region.png
