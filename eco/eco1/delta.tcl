@@ -177,7 +177,7 @@ proc eco_or {name inputs} {
     if {[llength $inputs] < 2} {
         return [lindex $inputs 0]
     }
-    set output [eco_net $name]
+    set output [eco_net ${name}_out]
     set connections {}
     foreach pin {A B C D} input $inputs {
         if {$input ne ""} {

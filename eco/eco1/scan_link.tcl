@@ -86,7 +86,7 @@ proc link_point {chain x y} {
 # A buffer at each end of a link keeps the long scan wire off the
 # functional nets of the flops that it joins.
 proc link_buffer {name input x y} {
-    set output [eco_net $name]
+    set output [eco_net ${name}_out]
     set inst [eco_cell $::scan_buffer $name [list A $input Y $output]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -185,3 +185,10 @@ foreach index [lsort -integer [dict keys $chains]] {
     lappend lengths [expr {[llength [dict get $chains $index]] + $extra}]
 }
 puts "SCAN chain lengths: $lengths"
+
+# A cell and a net of one name break netlist readers.
+foreach inst $eco_cells {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        error "ECO: cell [$inst getName] has the name of a net"
+    }
+}
