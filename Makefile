@@ -40,8 +40,11 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # PROJECT CHECKS ON THE PLACED DESIGN
+# The floorplan DEF is found beside the placed one unless CHECKS_FLOORPLAN
+# names it.
+CHECKS_FLOORPLAN ?=
 checks: place
-	python3 scripts/check_floorplan.py --def $(FLOW_PLACE_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOW_PLACE_DEF)$(if $(CHECKS_FLOORPLAN), --floorplan $(CHECKS_FLOORPLAN))
 
 # ROUTED LAYOUT CHECK
 # The route stage writes its own timing, wiring and supply reports, which the

@@ -5,11 +5,12 @@ FLOW_DIR ?= build/flow
 PIN_MAP_DEF ?= $(FLOW_DIR)/final/dpd_adapter.def
 PIN_MAP_DIR := build/pin_map
 PIN_MAP ?= python3 scripts/pin_map.py
+PIN_MAP_OUT ?= doc/pin_map.rst
 
 .PHONY: pin-map pin-map-check
 
 pin-map:
-	$(PIN_MAP) --def $(PIN_MAP_DEF) --out doc/pin_map.rst
+	$(PIN_MAP) --def $(PIN_MAP_DEF) --out $(PIN_MAP_OUT)
 
 # FAILURE TEST
 # A copy of the DEF cut in half must be refused, and the map left alone.

@@ -137,10 +137,12 @@ POWER_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_D
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 POWER_FILES := $(CHECKS_DIR)/power/gate/files.f
+# Bench files in place of the script's default, tb/dpd_adapter_tb.sv
+POWER_BENCH ?=
 
 power-ratios: $(FINAL_DB)
 	python3 scripts/power_ratios.py --netlist $(FLOW_DIR)/final/dpd_adapter.v \
 		--libs $(POWER_LIBS) --macro-models $(sort $(wildcard macros/*.sv)) \
 		--gate-files $(POWER_FILES) --gate-sim '$(call SIM_RUN,$(POWER_FILES),power_dump,1)' \
 		--db $(FINAL_DB) --spef $(FLOW_DIR)/final/dpd_adapter_typical.spef --out $(CHECKS_DIR)/power \
-		--pnr '$(call PNR_RUN,scripts/power_report.tcl,$(THREADS))'
+		--pnr '$(call PNR_RUN,scripts/power_report.tcl,$(THREADS))'$(if $(POWER_BENCH), --bench $(POWER_BENCH))

@@ -69,7 +69,9 @@ def write_gate_files(args, work):
     dump.write_text(DUMP)
     files = Path(args.gate_files)
     files.parent.mkdir(parents=True, exist_ok=True)
-    files.write_text("\n".join([str(models), str(gates), *macros, args.netlist, "-Itb", *args.bench, str(dump)]) + "\n")
+    # Include files are found beside the bench.
+    include = "-I" + os.path.dirname(args.bench[0])
+    files.write_text("\n".join([str(models), str(gates), *macros, args.netlist, include, *args.bench, str(dump)]) + "\n")
 
 
 def vcd_steps_per_ns(vcd):

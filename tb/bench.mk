@@ -5,6 +5,7 @@
 BENCH_TOP     := dpd_adapter_tb
 BENCH_FILES   := tb/dpd_adapter_tb.sv
 BENCH_OUT     := build/tb
+BENCH_INCDIR  ?= tb
 BENCH_RTL     ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv))
 BENCH_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_TESTS   ?= workload quarter idle reset_core reset_ring reset_both reset_crossing ring backpressure control silent saturation
@@ -32,7 +33,7 @@ else
 	@test -n "$(strip $(BENCH_TESTS))" || { echo "bench: no tests in BENCH_TESTS"; exit 1; }
 	@test -f "$(BENCH_CELLS)" || { echo "bench: kit cell models not found at $(BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(BENCH_OUT)/logs
-	@printf '%s\n' +incdir+tb $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/files.f
+	@printf '%s\n' +incdir+$(BENCH_INCDIR) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_OUT)/files.f
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_OUT)/logs/$$test.log; \
