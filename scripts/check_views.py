@@ -462,6 +462,42 @@ def check_abstract(report, lef, design):
     report.say("obstructions also on: " + " ".join(others))
 
 
+# SAME ABSTRACT AS A REFERENCE
+# A change of the layout that keeps the block's outline and pins must leave
+# the abstract as it was: size, pins and obstructions alike, comments aside.
+def check_reference(report, lef, lef_path, reference_path):
+    reference = parse_lef(reference_path)
+    differences = []
+    for key in ("name", "class", "size"):
+        if lef[key] != reference[key]:
+            differences.append(f"{key} {lef[key]} against {reference[key]}")
+    for name in sorted(set(lef["pins"]) | set(reference["pins"])):
+        pin, old = lef["pins"].get(name), reference["pins"].get(name)
+        if pin is None or old is None:
+            differences.append(f"pin {name} only in the {'reference' if pin is None else 'new LEF'}")
+            continue
+        for key in ("direction", "use"):
+            if pin[key] != old[key]:
+                differences.append(f"pin {name} {key} {pin[key]} against {old[key]}")
+        if sorted(pin["shapes"]) != sorted(old["shapes"]):
+            differences.append(f"pin {name} shapes differ ({len(pin['shapes'])} against {len(old['shapes'])})")
+    for layer in sorted({layer for layer, _ in lef["obs"] + reference["obs"]}):
+        new_boxes = sorted(box for name, box in lef["obs"] if name == layer)
+        old_boxes = sorted(box for name, box in reference["obs"] if name == layer)
+        if new_boxes != old_boxes:
+            differences.append(f"obstruction {layer} has {len(new_boxes)} rectangles against {len(old_boxes)}, "
+                               f"first new {next((microns(box) for box in new_boxes if box not in old_boxes), 'none')}")
+    report.say(f"REFERENCE {lef_path} against {reference_path}")
+    for text in differences[:10]:
+        report.fail(f"abstract differs from the reference LEF: {text}")
+    if len(differences) > 10:
+        report.fail(f"abstract differs from the reference LEF in {len(differences)} places")
+    if not differences:
+        same_text = read_text(lef_path) == read_text(reference_path)
+        report.say(f"reference: equal in size, {len(lef['pins'])} pins and {len(lef['obs'])} obstructions"
+                   f"{', and the files are identical' if same_text else ', the files differing in comments or spacing only'}")
+
+
 # The abstract as the layout tool loaded it must equal the file.
 def check_loaded(report, lef, loaded_path, corner):
     pins = defaultdict(list)
@@ -662,6 +698,7 @@ def main():
     check.add_argument("--flow-timing", required=True, help="folder of the flow's timing_CORNER.rpt")
     check.add_argument("--copies", type=int, default=4)
     check.add_argument("--report")
+    check.add_argument("--reference-lef", help="an earlier abstract that the LEF must equal")
     args = parser.parse_args()
 
     if args.command == "top":
@@ -678,6 +715,8 @@ def main():
         design = parse_def(args.def_file)
         report.say(f"ABSTRACT {args.lef} against {args.def_file}")
         check_abstract(report, lef, design)
+        if args.reference_lef:
+            check_reference(report, lef, args.lef, args.reference_lef)
         for corner in args.corners:
             check_loaded(report, lef, f"{args.figures}/view_{corner}.txt", corner)
         check_logs(report, [f"{args.figures}/{side}_{corner}.log" for corner in args.corners for side in ("view", "block")])

@@ -13,6 +13,8 @@ FAULTS = {
     "output_edited": ("dpd_adapter_fast.lib", r"^FAIL fast bare +clk-to-out max +cap0_tready +rise "),
     "missing_lib": ("dpd_adapter_typical.lib", r"dpd_adapter_typical\.lib is missing"),
     "unparsed_line": ("dpd_adapter.lef", r"^FAIL .*dpd_adapter\.lef:[0-9]+: line not understood: PROPERTY"),
+    # Caught only against a reference LEF
+    "obstruction_added": ("dpd_adapter.lef", r"^FAIL abstract differs from the reference LEF: obstruction M8 has 2 rectangles"),
 }
 
 
@@ -42,6 +44,8 @@ def edit(fault, text):
     if fault == "obstruction_hole":
         return replace_once(text, r"(LAYER M3 ;\n)(\s+)RECT\s+0 0 264\.6 132\.3 ;",
                             r"\1\2RECT 0 0 100 132.3 ;\n\2RECT 110 0 264.6 132.3 ;")
+    if fault == "obstruction_added":
+        return replace_once(text, r"(LAYER M8 ;\n)(\s+)(RECT\s+0 0 264\.6 132\.3 ;\n)", r"\1\2\3\2RECT 0 0 20 20 ;\n")
     if fault == "unparsed_line":
         return replace_once(text, r"(PIN cap0_tvalid\n)", r"\1    PROPERTY pinAccess 1 ;\n")
     if fault == "setup_edited":

@@ -14,6 +14,9 @@ CHECK_VIEWS_CORNERS := slow typical fast
 CHECK_VIEWS_COPIES := 4
 CHECK_VIEWS_DEF ?= $(FLOW_DIR)/final/dpd_adapter.def
 CHECK_VIEWS_DB ?= $(FLOW_DIR)/final/final.odb
+# An earlier abstract that the LEF must equal, for a layout change that keeps
+# the outline and pins
+CHECK_VIEWS_REFERENCE_LEF ?=
 
 # Representative ports with the clock they are timed against
 CHECK_VIEWS_INPUTS := cap0_tvalid:clk cap0_tdata[0]:clk cap1_tdata[127]:clk coef_ready:clk ring_in_valid:ring_clk
@@ -30,7 +33,7 @@ check_views_session = VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_FIGURES=$(CHECK_VI
 # the routed block with the same corner's parasitics.
 check-views:
 	@rm -rf $(CHECK_VIEWS_OUT) && mkdir -p $(CHECK_VIEWS_OUT)
-	@for file in $(CHECK_VIEWS_DIR)/dpd_adapter.lef $(CHECK_VIEWS_DIR)/dpd_adapter.sdc $(CHECK_VIEWS_DEF) $(CHECK_VIEWS_DB) \
+	@for file in $(CHECK_VIEWS_DIR)/dpd_adapter.lef $(CHECK_VIEWS_DIR)/dpd_adapter.sdc $(CHECK_VIEWS_DEF) $(CHECK_VIEWS_DB) $(CHECK_VIEWS_REFERENCE_LEF) \
 		$(foreach corner,$(CHECK_VIEWS_CORNERS),$(CHECK_VIEWS_DIR)/dpd_adapter_$(corner).lib $(CHECK_VIEWS_DIR)/dpd_adapter_$(corner).spef $(FLOW_DIR)/final/timing_$(corner).rpt); do \
 		[ -f $$file ] || { echo "check-views: $$file is missing"; exit 1; }; \
 	done
@@ -43,7 +46,7 @@ check-views:
 	done
 	python3 scripts/check_views.py check --lef $(CHECK_VIEWS_DIR)/dpd_adapter.lef --def $(CHECK_VIEWS_DEF) \
 		--corners $(CHECK_VIEWS_CORNERS) --figures $(CHECK_VIEWS_OUT) --flow-timing $(FLOW_DIR)/final \
-		--copies $(CHECK_VIEWS_COPIES) --report $(CHECK_VIEWS_OUT)/report.txt
+		--copies $(CHECK_VIEWS_COPIES) --report $(CHECK_VIEWS_OUT)/report.txt$(if $(CHECK_VIEWS_REFERENCE_LEF), --reference-lef $(CHECK_VIEWS_REFERENCE_LEF))
 
 # CHECK OF THE CHECK
 # Each bad copy of the views must fail the check with its own message.
