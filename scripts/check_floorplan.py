@@ -88,8 +88,11 @@ def def_sections(path):
         pins[match[1].replace("\\", "")] = {"net": match[2], "layers": layers, "special": "SPECIAL" in rest,
                                             "at": (int(place[1]), int(place[2])) if place else None}
     nets = {}
+    # A net's connections come before its options, and a routed DEF's wire
+    # points after them would read as pins.
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section("NETS"), re.M | re.S):
-        nets[match[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match[2])]
+        connections = re.split(r"\s\+\s", match[2], maxsplit=1)[0]
+        nets[match[1].replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     # Supply wires by layer and shape; a width of 0 is a via, DRCFILL a via's landing patch.
     special = collections.Counter()
     for layer, width, shape in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)", section("SPECIALNETS")):
