@@ -15,8 +15,9 @@ SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3)$(if $(4), --threads $(4) --bu
 # assertion, $fatal and a compile error
 SIM_FAILED = -e '^ERROR: ' -e '^FATAL: ' -e ': error: '
 
-# GATE-LEVEL SIMULATION: file list, top module, seed (no timing checks)
-SIM_NETLIST_RUN = poppy sim -nospecify -f $(1) --top $(2) --seed $(3)
+# GATE-LEVEL SIMULATION: file list, top module, seed, thread count (optional;
+# no timing checks)
+SIM_NETLIST_RUN = poppy sim -nospecify -f $(1) --top $(2) --seed $(3)$(if $(4), --threads $(4) --build-threads $(4))
 
 # EQUIVALENCE: job file
 EQUIV_RUN = eqcheck --config $(1)
