@@ -12,6 +12,7 @@ SCAN_STITCH_LOG ?= build/flow/place/log.txt
 
 SCAN_TIMEOUT    ?= 900
 SCAN_SEED       ?= 1
+SCAN_THREADS    ?=
 SCAN_TRACE      := python3 tests/scan/scan_chains.py
 SCAN_BREAK      := python3 tests/scan/break_chain.py
 SCAN_MODELS      = $(XCHECK_RVT_MODELS) $(sort $(wildcard build/checks/xcheck/cells/*.v)) $(XCHECK_MACROS)
@@ -34,7 +35,7 @@ $(SCAN_TRACE) $(1) --hex $(2)/chains.hex --report $(2)/chains.txt \
   $(if $(wildcard $(SCAN_STITCH_LOG)),--stitch-log $(SCAN_STITCH_LOG)) > $(2)/trace.log 2>&1; trace=$$?; \
 cat $(2)/trace.log; \
 printf '%s\n' $(SCAN_MODELS) $(1) tests/scan/scan_tb.sv +chains=$(or $(3),$(2)/chains.hex) > $(2)/files.f; \
-timeout $(SCAN_TIMEOUT) $(call SIM_NETLIST_RUN,$(2)/files.f,scan_tb,$(SCAN_SEED)) > $(2)/sim.log 2>&1; sim=$$?; \
+timeout $(SCAN_TIMEOUT) $(call SIM_NETLIST_RUN,$(2)/files.f,scan_tb,$(SCAN_SEED),$(SCAN_THREADS)) > $(2)/sim.log 2>&1; sim=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 grep -m 4 'SCAN FAIL' $(2)/sim.log; \
 if [ $$sim -ne 0 ] || ! grep -q '^SCAN PASS' $(2)/sim.log || grep -q 'SCAN FAIL' $(2)/sim.log; then sim=1; fi; \

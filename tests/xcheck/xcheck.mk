@@ -8,6 +8,8 @@ XCHECK_TOP     := xcheck_tb
 XCHECK_BENCH   := tests/xcheck/xcheck_tb.sv
 XCHECK_SEED    ?= 1
 XCHECK_TIMEOUT ?= 900
+# Simulator threads, the simulator's own choice when empty
+XCHECK_THREADS ?=
 XCHECK_RTL     ?= $(sort $(wildcard rtl/*.sv))
 XCHECK_MACROS  ?= $(sort $(wildcard macros/*.sv))
 NETLIST        ?= build/flow/synth/dpd_adapter.v
@@ -28,7 +30,7 @@ XCHECK_MUTATION    ?= s/^  assign unit_enable = rst$$/  assign unit_enable = 1'b
 # line. Arguments: file list, log, label, name of the command line.
 define xcheck_run
 start=$$(date +%s.%N); \
-timeout $(XCHECK_TIMEOUT) $(call $(4),$(1),$(XCHECK_TOP),$(XCHECK_SEED)) > $(2) 2>&1; status=$$?; \
+timeout $(XCHECK_TIMEOUT) $(call $(4),$(1),$(XCHECK_TOP),$(XCHECK_SEED),$(XCHECK_THREADS)) > $(2) 2>&1; status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(2) || grep -q 'XCHECK FAIL' $(2); then \
   printf '%s: FAIL (status %s, %.1f s), see %s\n' "$(3)" $$status $$seconds $(2); \
@@ -65,7 +67,7 @@ xcheck-mutant: $(XCHECK_DIR)/rtl.f
 	  $(XCHECK_DIR)/rtl.f > $(XCHECK_DIR)/mutant/rtl.f
 	@diff $(XCHECK_MUTANT_FILE) $(XCHECK_DIR)/mutant/$(notdir $(XCHECK_MUTANT_FILE)) > $(XCHECK_DIR)/mutant/change.diff; true
 	@log=$(XCHECK_DIR)/mutant/rtl.log; \
-	timeout $(XCHECK_TIMEOUT) $(call SIM_RUN,$(XCHECK_DIR)/mutant/rtl.f,$(XCHECK_TOP),$(XCHECK_SEED)) > $$log 2>&1; \
+	timeout $(XCHECK_TIMEOUT) $(call SIM_RUN,$(XCHECK_DIR)/mutant/rtl.f,$(XCHECK_TOP),$(XCHECK_SEED),$(XCHECK_THREADS)) > $$log 2>&1; \
 	if grep -q 'XCHECK FAIL' $$log && ! grep -q '^XCHECK PASS' $$log; then \
 	  echo "xcheck-mutant: the bench failed on the mutant as it must, see $$log"; grep -m 4 'XCHECK FAIL \[' $$log; \
 	else \
