@@ -27,7 +27,8 @@ ECO1_BENCH := $(ECO1_SRC)/tb/dpd_adapter_tb.sv
 eco1_gate_args = GATE_FILES="$(ECO1_BENCH) $(ECO1_SRC)/tests/gates/dpd_gate_check.sv $(ECO1_SRC)/tests/gates/dpd_gate_watch.sv" \
 	BENCH_INCDIR=$(ECO1_SRC)/tb GATE_TESTS="$(ECO1_BENCH_TESTS)"
 
-eco1_xcheck_args = XCHECK_DIR=$(ECO1_CHECKS)/xcheck XCHECK_RTL="$(eco1_rtl)" XCHECK_BENCH=$(ECO1_SRC)/tests/xcheck/xcheck_tb.sv
+eco1_xcheck_args = XCHECK_DIR=$(ECO1_CHECKS)/xcheck XCHECK_RTL="$(eco1_rtl)" XCHECK_BENCH=$(ECO1_SRC)/tests/xcheck/xcheck_tb.sv \
+	XCHECK_THREADS=$(THREADS)
 
 eco1_layout_args = FLOW_DIR=$(ECO1_FLOW) CHECKS_DIR=$(ECO1_CHECKS) -o $(ECO1_FINAL)/final.odb
 
@@ -150,14 +151,14 @@ eco1-floorplan-fault:
 eco1-scan-check:
 	@test -f $(ECO1_STITCH_LOG) || { echo "eco1-scan-check: no ECO log at $(ECO1_STITCH_LOG)"; exit 1; }
 	@$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(ECO1_FINAL)/dpd_adapter.v SCAN_STITCH_LOG=$(ECO1_STITCH_LOG) \
-	  SCAN_DIR=$(ECO1_CHECKS)/scan
+	  SCAN_DIR=$(ECO1_CHECKS)/scan SCAN_THREADS=$(THREADS)
 
 # CELLS AND POWER
 eco1-check-cells:
 	@$(MAKE) --no-print-directory check-cells $(eco1_layout_args)
 
 eco1-power-ratios: eco1-src
-	@$(MAKE) --no-print-directory power-ratios $(eco1_layout_args) POWER_BENCH=$(ECO1_BENCH)
+	@$(MAKE) --no-print-directory power-ratios $(eco1_layout_args) POWER_BENCH=$(ECO1_BENCH) POWER_SIM_THREADS=$(THREADS)
 
 # LAYOUT REPORTS
 # The ECO does not redo 1.0's route and repair stages, and its final stage
