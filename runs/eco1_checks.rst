@@ -58,7 +58,8 @@ expected ones on 1.0's files.
      - Result
    * - netlist
      - new: the final netlist must hold the two skip-count gates
-     - FAIL, 1.0's netlist has neither
+     - FAIL, 1.0's netlist has neither (the patched synthesized netlist,
+       ``build/eco1/synth/dpd_adapter.v``, passes)
    * - gate-check
      - ``gate-check`` on the patched RTL, bench and checker, 12 tests
      - PASS, both skip gates see skips (band 1 from the ``silent`` test,
