@@ -150,3 +150,5 @@ eco1-picture: $(ECO1_FINAL_DB)
 	  --lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 	convert $(ECO1_DIR)/region.svg -resize 70% -colors 32 runs/eco1_region.png
+
+-include eco/eco1/checks.mk
