@@ -49,3 +49,4 @@ $(ECO1_NETLIST): $(ECO1_SYNTH)/inputs.sha256
 	python3 scripts/cell_table.py $(ECO1_SYNTH)/dpd_adapter_hier.v $(ECO1_SYNTH)/cell_usage.txt -o $(ECO1_SYNTH)/cells.txt
 
 eco1-synth: $(ECO1_NETLIST)
+-include eco/eco1/bench.mk
