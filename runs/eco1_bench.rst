@@ -5,8 +5,9 @@ Release 1.1 adds the read-only register ``SKIPPED`` (0x09). We test it from
 the interface notes and the specification's section on skipped-update
 counts, in the top bench and in a unit bench of the sequencer. The top bench
 changes are the patch ``eco/eco1/bench.patch``, which ``make eco1-src``
-applies after the RTL patch. The runs below were made on commit 67c148a
-(bench patch from d4acd68) unless a line says otherwise.
+applies after the RTL patch. ``eco1-bench``, ``eco1-unit`` and
+``eco1-bench-faults`` were run again on commit dfa5a91 with the results
+below; the sign-off runs are on f083d7e, whose bench and RTL are the same.
 
 New checks in the top bench
 ---------------------------
@@ -90,8 +91,8 @@ RTL against the patched bench on the patched RTL):
 Results
 -------
 
-``make eco1-bench`` (the simulator, seed 1): all twelve runs pass, 28 s of
-wall time. The unmodified 1.0 bench on the patched RTL fails only in
+``make eco1-bench`` (the simulator, seed 1): all twelve runs pass, about
+30 s of wall time. The unmodified 1.0 bench on the patched RTL fails only in
 ``ring``, where it expects a read of 0x09 to be refused, as the interface
 notes say release 1.0 does.
 
@@ -201,7 +202,7 @@ of ``signoff/dpd_adapter.toml``) was run on commit f083d7e:
    :header-rows: 1
 
    * - Figure
-     - 1.0 (``function_two_lanes.rst``)
+     - 1.0 (record "Testbench, coverage and mutants at two lanes")
      - 1.1 (this run)
    * - Lines covered
      - 99.87 % (1,543 of 1,545)
@@ -222,7 +223,8 @@ of ``signoff/dpd_adapter.toml``) was run on commit f083d7e:
 Every new line and branch of the patch is covered. The two uncovered lines
 are the gain unit's reciprocal normalization, as in 1.0. The default draw
 put no mutant into the new logic, and the eight survivors (6, 12, 17, 21,
-91, 93, 105 and 109) are those of ``mutants.rst``.
+91, 93, 105 and 109) are those of the record "Surviving mutants after the
+two-lane tests".
 
 To see whether drawn mutants land in the new logic, the mutant check was
 run twice more with other draws (``--only mutants --seed 2`` and ``--seed 3``,
