@@ -152,3 +152,4 @@ eco1-picture: $(ECO1_FINAL_DB)
 	convert $(ECO1_DIR)/region.svg -resize 70% -colors 32 runs/eco1_region.png
 
 -include eco/eco1/checks.mk
+-include eco/eco1/bench.mk
