@@ -150,6 +150,47 @@ foreach inst $held {
 }
 moved_cells $start "by placement"
 
+# CLOCK GATES
+# Each new gate takes the clock leaf of the nearest 1.0 gate on the same
+# tree. The tree builder balanced those gates' leaves for gated groups of
+# flops like the new ones, so the new flops see 1.0's insertion delay. A tree
+# is named by its leaves' suffix (clk_quadrant..., ring_clk).
+proc tree_of {net} {
+    if {[regexp {^clknet_leaf_\d+_(clk_quadrant\d+|ring_clk)$} [$net getName] -> tree]} {
+        return $tree
+    }
+    return ""
+}
+set gates_1_0 {}
+foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [tree_of $net] eq ""} continue
+    lappend gates_1_0 [list $net [tree_of $net] {*}[$inst getLocation]]
+}
+foreach inst $eco_cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set tree [tree_of [$clock_pin getNet]]
+    if {$tree eq ""} {
+        error "ECO: clock gate [$inst getName] is not on a leaf of a clock tree"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach gate $gates_1_0 {
+        lassign $gate net gate_tree gx gy
+        if {$gate_tree ne $tree} continue
+        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+}
+
 # ROUTING
 # Wires of every net that gained, lost or moved a pin are taken off and
 # routed again, with the new nets.
