@@ -105,7 +105,9 @@ signoff: views
 	$(MAKE) check-views check-views-faults || failed="$$failed check-views"; \
 	$(MAKE) eco1-views || failed="$$failed eco1-layout"; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco1-sign-off"; \
-	$(MAKE) eco1-check-route || failed="$$failed eco1-check-route"; \
+	$(MAKE) eco1-check-route eco1-check-route-faults || failed="$$failed eco1-check-route"; \
+	$(MAKE) eco1-equivalence || failed="$$failed eco1-equivalence"; \
+	$(MAKE) eco1-bench eco1-unit eco1-bench-faults || failed="$$failed eco1-bench"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
