@@ -24,13 +24,13 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-[[goal]]                       # 394 delta cells and 129 repair buffers
+[[goal]]                       # 386 delta cells and 129 repair buffers
 figure = "cells_added"
-max = 523
+max = 515
 
-[[goal]]                       # 468 nets of the delta and two for each repair buffer
+[[goal]]                       # 460 nets of the delta and two for each repair buffer
 figure = "nets_rerouted"
-max = 726
+max = 718
 
 # MODES
 [[mode]]

@@ -119,27 +119,17 @@ foreach inst [$eco_block getInsts] {
 # CELLS
 set flop SDFHx1_ASAP7_75t_L
 set gate ICGx1_ASAP7_75t_R
-set clock_buffer BUFx12f_ASAP7_75t_L
-set group_size 8
+set clock_buffer BUFx16f_ASAP7_75t_L
 
-# Gated clock of a group of new flops, built as 1.0's tree builds it: one
-# clock gate and one clock buffer for each eight flops, all gates on the same
-# enable. The first gate takes the given name and the others add the group.
-# Returns the gated clock nets, one for each flop.
+# Gated clock of a group of new flops: one clock gate, as in the RTL, and
+# one clock buffer behind it for the whole group. Returns the gated clock
+# net of each flop.
 proc eco_gated_clock {prefix gate_name clock enable scan_enable flops} {
-    set nets {}
-    for {set index 0} {$index < $flops} {incr index} {
-        set group [expr {$index / $::group_size}]
-        if {$index % $::group_size == 0} {
-            set gclk [eco_net $prefix.gclk_$group]
-            set name [expr {$group == 0 ? $gate_name : "${gate_name}_$group"}]
-            eco_cell $::gate $name [list CLK $clock ENA $enable SE $scan_enable GCLK $gclk]
-            set leaf [eco_net $prefix.clknet_$group]
-            eco_cell $::clock_buffer clkbuf_${prefix}_$group [list A $gclk Y $leaf]
-        }
-        lappend nets $leaf
-    }
-    return $nets
+    set gclk [eco_net $prefix.gclk]
+    eco_cell $::gate $gate_name [list CLK $clock ENA $enable SE $scan_enable GCLK $gclk]
+    set leaf [eco_net $prefix.clknet]
+    eco_cell $::clock_buffer clkbuf_$prefix [list A $gclk Y $leaf]
+    return [lrepeat $flops $leaf]
 }
 
 # 1.0 SIGNALS
