@@ -23,6 +23,17 @@ link, so every stage started empty.
      - pass
      - the full sign-off run of the same commit ran beside it, with 4
        threads
+   * - d37934c (release 1.1 steps added)
+     - 1,980 s (33.0 min)
+     - fail
+     - the ECO's equivalence proof ended undecided after 864 s (cloned
+       clock gates, see the ECO's run record); the recorded sign-off run
+       ran beside it
+   * - 80a7f7d
+     - 1,176 s (19.6 min)
+     - pass
+     - the recorded sign-off run of the same design ran beside it, with 4
+       threads
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
@@ -47,3 +58,12 @@ longest parts of the run of 9d37913, from its log:
 
 Every check stays in the run. Nothing was made parallel for time, since the
 run is at half the aim.
+
+Release 1.1 adds ``make eco1-ci`` at the end of ``make ci``: the patched copy
+and its synthesis (11 s), the patched bench (twelve runs, 28 s together),
+the skip-count unit bench in both simulators, 1.0's own timing ECO and final
+stage as the ECO's start (34, 10, 21 and 7 s), the ECO stage (33 s) with its
+router and slack check, the ECO's final stage (20 and 7 s) and the
+equivalence proof of its netlist against the patched RTL (40 s). The run of
+80a7f7d took 256 s longer than that of 9d37913, and stays within the
+30-minute aim.
