@@ -103,7 +103,7 @@ signoff: views
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
 	$(MAKE) pin-map pin-map-check || failed="$$failed pin-map"; \
 	$(MAKE) check-views check-views-faults || failed="$$failed check-views"; \
-	$(MAKE) eco1-views || failed="$$failed eco1-layout"; \
+	$(MAKE) eco1-src eco1-synth eco1-views || failed="$$failed eco1-layout"; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco1-sign-off"; \
 	$(MAKE) eco1-check-route eco1-check-route-faults || failed="$$failed eco1-check-route"; \
 	$(MAKE) eco1-equivalence || failed="$$failed eco1-equivalence"; \
