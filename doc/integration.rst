@@ -14,6 +14,53 @@ Every figure below that a report gives is collected in the last section,
 Macquarie-DPD pin map, which is generated from the final DEF. These two are
 the places to refresh after a rebuild.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: the read-only ring
+register ``SKIPPED`` (0x09), a count of skipped updates for each band
+(interface notes, section "Registers"). For integration:
+
+* The abstract is unchanged. The LEF of 1.1 equals that of 1.0 byte for byte,
+  and ``make eco1-checks`` compares the two inside the view check. The
+  outline, the pins, the straps and every 1.0 cell stay where they were, so
+  the top's floorplan and routing need no change.
+* The timing views, netlist, SPEF, GDS and SDC are rebuilt
+  (``make eco1-views`` writes them into ``build/eco1/flow/views/``) and
+  replace 1.0's. The port arcs of the 1.1 Liberty views are within 1.4 ps of
+  1.0's at every corner (slow, recorded run of release 1.1). The views'
+  largest clock insertion delay (``max_clock_tree_path``) grows by up to
+  8 ps on ``clk`` and 39 ps on ``ring_clk`` at the slow corner, because the
+  32 new ``ring_clk`` flops hang on one clock buffer behind their own gate.
+* Firmware can tell the releases apart by a read of 0x09: 1.0 refuses it
+  (``KIND`` 3), 1.1 answers it. ``ID`` is the same in both.
+* The scan chains are longer: each ``clk`` chain has four more flops and the
+  ``ring_clk`` chain 32 more (table below). Each chain keeps its inversion.
+* The sign-off of 1.1 is ``signoff/dpd_adapter_eco1.toml``, with the locked
+  limits of the block and a frozen comparison with 1.0's final layout. Its
+  record is the run record "ECO 1: skipped-update counts", and the figures of the
+  release run are in `Recorded figures`_.
+
+.. list-table:: Scan chains of release 1.1
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - End to end
+   * - 0 to 6
+     - ``clk``
+     - 1,200
+     - not inverted
+   * - 7 to 15
+     - ``clk``
+     - 1,199
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 646
+     - not inverted
+
 Views
 -----
 
@@ -417,7 +464,7 @@ of these figures, and the three tables below are the ones to refresh.
      - 8.7% (limit 15%) and 29.1% (limit 40%)
      - ``build/checks/power/ratios.txt`` (Power runs)
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of release 1.0
    :header-rows: 1
 
    * - Chains

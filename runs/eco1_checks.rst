@@ -18,6 +18,54 @@ RTL of ``eco/eco1/rtl.patch``. The bench was patched with a draft of
 that the plumbing works and that every fault target catches its fault. It
 says nothing yet about the ECO's layout.
 
+Run on the ECO's layout
+-----------------------
+
+The recorded sign-off run of release 1.1 (``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout, moved from d37934c to
+80a7f7d before its ECO part, see the ECO's run record) ran ``make eco1-checks`` on the ECO's own
+layout, log and views, with 4 threads. It ended ``make eco1-checks: every
+step passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result on the ECO's layout
+   * - netlist
+     - PASS, the final netlist holds ``u_sequencer.u_skip0_gate.u_icg`` and
+       ``u_skip1_gate.u_icg``
+   * - gate-check
+     - PASS, 12 of 12 runs; both gate faults caught
+   * - xcheck, xcheck-netlist
+     - PASS on the patched RTL and on the ECO's final netlist (11.6 s); the
+       planted gate fault caught
+   * - checks
+     - PASS, chains of 1,200 (0 to 6), 1,199 (7 to 15) and 646 (16); the
+       planted cut scan input caught
+   * - scan-check
+     - PASS, 19,837 scan flops in 17 chains, trace and shift (4.1 s), with
+       the ECO log's chain lengths
+   * - check-cells
+     - PASS, 98,453 cells, SLVT share 18.3%, 19,693 of 19,837 flops gated
+       (99.3%)
+   * - power-ratios
+     - PASS, 25.162, 7.331 and 2.197 mW with the patched bench, ratios 8.7%
+       and 29.1%
+   * - check-flow
+     - PASS, 0 of 8 failed
+   * - pin-map
+     - PASS, the map equals ``doc/pin_map.rst``
+   * - check-views
+     - PASS, the ECO's LEF is identical to 1.0's, worst arc difference
+       0.89 ps; 8 of 8 view faults caught
+
+First run, on 1.0's layout
+--------------------------
+
+The sections below describe the first run, made before the ECO's layout
+existed.
+
 Inputs
 ------
 
@@ -168,13 +216,14 @@ placed DEF its report is the same as before.
 Not run or open
 ---------------
 
-* Everything was run on 1.0's layout. The ECO's layout, its log and its
-  views have still to be checked.
+* The first run was on 1.0's layout; the run on the ECO's layout is at the
+  top of this record.
 * 1.0's ``gate-check-mutants`` (12, 21, 93, 105) were not run on the patched
   RTL, because that target copies ``rtl/`` itself. The ECO leaves the units
   of those mutants alone.
-* The reference LEF and the view LEF are 1.0's, so the equality in this run
-  is trivial. The fault copy shows that a difference fails.
+* In the first run the reference LEF and the view LEF were both 1.0's, so
+  the equality was trivial. On the ECO's layout the two are separate files
+  and identical. The fault copy shows that a difference fails.
 * The floorplan check's utilization item reads 1.0's floorplan DEF, so it
   repeats 1.0's figure whatever the ECO adds.
 
