@@ -220,3 +220,45 @@ What failed on the way
   so every logic and layout check ended in an error, and the parasitics of
   those nets were lost. New nets now carry an ``_out`` suffix and the stage
   stops if a new cell has a net's name.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout with an empty
+``build/`` (7,859 s). It started at d37934c; before its ECO part began the
+checkout moved to 80a7f7d, whose only changes are the ECO's clock gates and
+the bounds above. 1.0's sign-off passed (28 checks, figures equal to 1.0's
+record) with every 1.0 own check, and the ECO's stage check, equivalence
+proof (40 s), patched bench, unit bench, planted faults and own checks
+passed. The ECO's sign-off failed in that run because the target had not
+made the patched copy first (no RTL, bench or reference netlist). Commit
+27e77cb makes it first; ``signoff run signoff/dpd_adapter_eco1.toml -j 4
+--record`` then ran in the same checkout and build, on the same layout.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS dpd_adapter_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Frozen check and goals
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Result
+   * - cells_added
+     - 515
+     - 403
+   * - cells_removed, cells_moved
+     - 0
+     - 0, 0 (cells_resized 0)
+   * - nets_rerouted
+     - 718
+     - 562
+
+Setup +27.0 ps at SS and hold +6.8 ps at FF, as in 1.0; shift +394.6 and
++6.8 ps; IR drop 1.64%; 142.2 mW; mutants 26 of 30 and 16 of 20 (the same
+survivors as 1.0, none in the new logic). The release run with
+``--release`` was not made in this session.

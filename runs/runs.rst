@@ -117,3 +117,13 @@ in ``func`` mode unless the stage says otherwise.
      - as above
      - 16,381
      - ``signoff_release.rst``
+   * - release 1.1, ECO stage and recorded sign-off
+     - 80a7f7d, ECO sign-off again at 27e77cb
+     - SIGNOFF PASS, 29 checks; own checks pass; frozen 403 cells added, 0 moved
+     - +27.0
+     - 0
+     - +6.8 (FF)
+     - incremental, 0 router markers
+     - 0 router, 0 judged in the deck
+     - 16,446
+     - ``eco1.rst``

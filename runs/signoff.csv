@@ -20,3 +20,24 @@ dpd_adapter,synth_cells,80177
 dpd_adapter,timed_endpoints,87449
 dpd_adapter,update_cycles_over_bound,-27
 dpd_adapter,wire_length_um,629631
+dpd_adapter_eco1,bench_lanes,2
+dpd_adapter_eco1,bench_quarter_cycles,2576
+dpd_adapter_eco1,bench_quarter_train_from_ns,5776
+dpd_adapter_eco1,bench_quarter_train_to_ns,30485
+dpd_adapter_eco1,bench_train_from_ns,5566
+dpd_adapter_eco1,bench_train_to_ns,30839
+dpd_adapter_eco1,bench_update_cycles,617
+dpd_adapter_eco1,cell_area_um2,16446.5
+dpd_adapter_eco1,core_area_um2,33310.6
+dpd_adapter_eco1,die_area_um2,35006.6
+dpd_adapter_eco1,excepted_endpoints,1502
+dpd_adapter_eco1,exceptions,14
+dpd_adapter_eco1,hold_slack_ns,0.006837
+dpd_adapter_eco1,max_delays_ns,0.851
+dpd_adapter_eco1,period_ns,0.851
+dpd_adapter_eco1,power_mw,142.202
+dpd_adapter_eco1,setup_slack_ns,0.027042
+dpd_adapter_eco1,synth_cells,81490
+dpd_adapter_eco1,timed_endpoints,87841
+dpd_adapter_eco1,update_cycles_over_bound,-27
+dpd_adapter_eco1,wire_length_um,639168

@@ -18,7 +18,42 @@ SRAMs at the west edge, band 0's eight matrix banks along the north edge and
 band 1's along the south edge in back-to-back pairs, the hub column in the
 middle.
 
+Release 1.1 adds one read-only ring register, `SKIPPED` (0x09), a count of
+the update slots that each band skipped while silent, so that firmware can
+tell a silent observation path from a stalled core. It is a functional ECO
+on the routed database of release 1.0: the RTL and bench changes are
+patches in `eco/eco1/`, applied to a copy under `build/eco1/`, and a scripted
+stage adds 403 cells in free sites with every 1.0 cell, pin and strap in
+place. The LEF is unchanged. `runs/eco1_region.png` shows where the new
+cells went.
+
 ## Status
+
+**Release 1.1 is not declared yet.** Its recorded run passed (below), but
+the release run of its configuration, `signoff run
+signoff/dpd_adapter_eco1.toml --release`, has not been made, so 1.1 is not
+signed off under the release bars. Release 1.0 stays buildable and signed
+off, and `make` still rebuilds its database unchanged.
+
+**Release 1.1, recorded run: SIGNOFF PASS** (29 checks; antenna, rebuilt, levels, faults and record not applicable; 4,814 s). `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty rebuilt
+1.0 and ran its sign-off (SIGNOFF PASS, 28 checks, figures equal to 1.0's
+record) and every 1.0 own check, then the ECO stage, the ECO's views, the
+ECO's stage check, equivalence proof, patched bench, unit bench, planted
+faults and own checks on the ECO layout, all passing. The ECO's own
+sign-off in that run failed because the target had not made the patched
+copy before it; commit 27e77cb mended the target, and the ECO's sign-off was
+run again with `--record` in the same checkout and build, on the same
+layout. The run started at d37934c; before its ECO part began the checkout
+moved to 80a7f7d, whose only changes are the ECO's clock gates and bounds.
+Figures of that run: setup +27.0 ps at SS, hold +6.8 ps at FF, shift
++394.6/+6.8 ps, clock slew 31.2 ps, skew 47.2 ps, port skew 17.4 ps, IR 1.64%,
+142.2 mW, update interval 617, die 35,007 um2, mutants 26 of 30 and 16 of 20,
+gatesim 24 of 24; frozen check: cells_added 403 (bound 515), cells_removed 0,
+cells_resized 0, cells_moved 0, nets_rerouted 562 (bound 718). Own checks on
+the ECO layout: SLVT 18.3%, gated 99.3%, power ratios 8.7% and 29.1%. The
+record is the ECO's run record, `runs/eco1.rst`, with `runs/eco1_bench.rst`
+and `runs/eco1_checks.rst`.
 
 **Release 1.0 is commit 2c789ca.** `signoff run signoff/dpd_adapter.toml --release` on it gave **SIGNOFF PASS** under the release bars: 29 checks passed, among them record (23 of 23 figures within 2% of `runs/signoff.csv`), and frozen, antenna, rebuilt, levels and faults had nothing to judge. Its design files are those of commit 9d37913, on which the recorded run below was made; 2c789ca changed only a test script and records.
 
@@ -113,7 +148,11 @@ The test command, which CI runs from a clean checkout, is:
 It runs the model checks, the sign-off command's lock, design, bench,
 coverage and mutant groups, the unit benches, the clock-gate check and its
 mutant cases, the flow at full size as far as it goes, the equivalence check of the last netlist against the RTL, the early
-constraint check on the placed design and the floorplan check. Other targets:
+constraint check on the placed design and the floorplan check. For release
+1.1 it then applies the patches, runs the patched bench and the skip-count
+unit bench, builds 1.0's final database, runs the ECO stage through routing
+with its router and slack check, and proves the ECO netlist equal to the
+patched RTL (`make eco1-ci`; 1,176 s in all on 80a7f7d, `runs/ci.rst`). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -128,7 +167,11 @@ constraint check on the placed design and the floorplan check. Other targets:
 | `make check-views` | the views loaded in a small top against the final DEF and the block's timing; `check-views-faults` plants seven faults |
 | `make pin-map` | the pin map `doc/pin_map.rst` from the final DEF |
 | `make congestion-map` | where the last global route's overflowing edges lie (`runs/congestion.png`) |
-| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks; `SIGNOFF_FLAGS=--record` records it |
+| `make eco1-src`, `eco1-synth` | release 1.1: the patched copy under `build/eco1/src` and its synthesis with 1.0's script |
+| `make eco1-bench`, `eco1-unit`, `eco1-bench-faults` | the patched bench, the skip-count unit bench (wrap of each count) and eight planted faults |
+| `make eco1-layout`, `eco1-views` | the ECO stage on 1.0's final database, then 1.0's final stage, GDS and views on it (`build/eco1/flow`) |
+| `make eco1-check-route`, `eco1-equivalence`, `eco1-checks` | the ECO stage's router and slack check, the proof of its netlist against the patched RTL, and 1.0's own checks on the ECO layout |
+| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks, then the same for release 1.1; `SIGNOFF_FLAGS=--record` records both |
 
 `build/` is a plain folder in a clean checkout. `THREADS` (default 4) pins the
 thread count of every tool run.
