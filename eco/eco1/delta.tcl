@@ -9,7 +9,7 @@ set eco_db [ord::get_db]
 set eco_cells {}
 set eco_rewired {}
 
-# HELPERS
+# PROCEDURES
 proc eco_inst {name} {
     set inst [$::eco_block findInst $name]
     if {$inst eq "NULL"} {
