@@ -38,8 +38,28 @@ register ``SKIPPED`` (0x09), a count of skipped updates for each band
   ``ring_clk`` chain 32 more (table below). Each chain keeps its inversion.
 * The sign-off of 1.1 is ``signoff/dpd_adapter_eco1.toml``, with the locked
   limits of the block and a frozen comparison with 1.0's final layout. Its
-  record is the run record "ECO 1: skipped-update counts", and the figures of the
-  release run are in `Recorded figures`_.
+  record is the run record "ECO 1: skipped-update counts"; its release run
+  (commit 8854d58) gave SIGNOFF PASS under the release bars. `Recorded
+  figures`_ below are release 1.0's. The mean clock arrival at the port
+  registers, which sets the port budgets, moved by under 4 ps (table below,
+  sign-off figures ``clock_arrival_<clock>_func_<corner>_ns`` of each
+  release's sign-off run).
+
+.. list-table:: Mean clock arrival at the port registers, ps, release 1.0 / 1.1
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 370.4 / 371.1
+     - 274.4 / 275.0
+     - 220.6 / 221.1
+   * - ``ring_clk``
+     - 188.3 / 192.1
+     - 137.8 / 140.5
+     - 109.3 / 111.3
 
 .. list-table:: Scan chains of release 1.1
    :header-rows: 1

@@ -260,5 +260,36 @@ made the patched copy first (no RTL, bench or reference netlist). Commit
 
 Setup +27.0 ps at SS and hold +6.8 ps at FF, as in 1.0; shift +394.6 and
 +6.8 ps; IR drop 1.64%; 142.2 mW; mutants 26 of 30 and 16 of 20 (the same
-survivors as 1.0, none in the new logic). The release run with
-``--release`` was not made in this session.
+survivors as 1.0, none in the new logic).
+
+Release run
+-----------
+
+``signoff run signoff/dpd_adapter_eco1.toml --release -j 8 --out
+build/signoff/eco1_release`` ran in the same checkout and build as the
+recorded run, with the checkout moved to 8854d58 (the recorded sign-off
+figures committed; the delta script differs from 80a7f7d's in one comment
+line, and nothing was rebuilt). It gave SIGNOFF PASS under the release
+bars, 30 checks, in about 42 minutes. Excerpt of its log:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 156 s
+   PASS  slack        36 of 36 items passed, 250 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  bench        16 of 16 items passed, 924 s
+   PASS  ir           2 of 2 items passed, 1300 s
+   PASS  clocks       16 of 16 items passed, 1451 s
+   PASS  drc          3 of 3 items passed, 2098 s
+           note: the deck ran on 76 of the die's 378 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 2453 s
+   PASS  mutants      2 of 2 items passed, 2516 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd_adapter_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals the recorded run's (record: 23 of 23 within 2% of
+``runs/signoff.csv``): setup +27.0 ps, hold +6.8 ps, 142.2 mW, 81,490
+synthesized cells, cell area 16,446 um2; frozen figures as above. The
+mutant survivors are the same eight (6, 12, 17, 21; 91, 93, 105, 109).

@@ -264,5 +264,7 @@ Not run or left open
   because fresh status had already arrived, so the 0-before-fresh case is
   seen only after core resets.
 * The fault runs used the simulator alone, not Verilator.
-* Gate-level runs of the patched bench and the sign-off's ``gatesim`` were
-  not run; they need the ECO's netlists.
+* The bench runs of this record were RTL runs only. Gate-level runs of the
+  patched bench came later, in the ECO's sign-off on the ECO's netlists
+  (``gatesim`` 24 of 24 in the recorded and the release run, ECO 1 run
+  record, sections "Sign-off" and "Release run").

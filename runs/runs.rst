@@ -127,3 +127,13 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,446
      - ``eco1.rst``
+   * - release 1.1, release run
+     - 8854d58 (layout of the run above)
+     - SIGNOFF PASS under the release bars, 30 checks, record 23 of 23
+     - +27.0
+     - 0
+     - +6.8 (FF)
+     - as above
+     - as above
+     - 16,446
+     - ``eco1.rst``

@@ -13,7 +13,7 @@ scan and fine-grained clock gating.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed design of the release (commit 9d37913): capture
+The picture is the routed design of release 1.0 (commit 9d37913): capture
 SRAMs at the west edge, band 0's eight matrix banks along the north edge and
 band 1's along the south edge in back-to-back pairs, the hub column in the
 middle.
@@ -29,11 +29,17 @@ cells went.
 
 ## Status
 
-**Release 1.1 is not declared yet.** Its recorded run passed (below), but
-the release run of its configuration, `signoff run
-signoff/dpd_adapter_eco1.toml --release`, has not been made, so 1.1 is not
-signed off under the release bars. Release 1.0 stays buildable and signed
-off, and `make` still rebuilds its database unchanged.
+**Release 1.1 is commit 8854d58.** `signoff run
+signoff/dpd_adapter_eco1.toml --release` on it gave **SIGNOFF PASS** under
+the release bars: 30 checks passed, among them frozen (4 of 4), goals and
+record (23 of 23 figures within 2% of `runs/signoff.csv`); antenna, rebuilt,
+levels and faults had nothing to judge. It judged the build of the recorded
+run below, which was made at 80a7f7d; 8854d58 differs from it in the
+`signoff` make target (27e77cb), records and one comment line of the ECO's
+delta script, and nothing was rebuilt. Release 1.0 stays buildable and
+signed off, and `make` still rebuilds its database unchanged. The release
+run's excerpt is in the ECO's run record (`runs/eco1.rst`), section
+"Release run".
 
 **Release 1.1, recorded run: SIGNOFF PASS** (29 checks; antenna, rebuilt, levels, faults and record not applicable; 4,814 s). `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout with `build/` empty rebuilt
@@ -89,7 +95,8 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 | Equivalence of the synthesized and routed netlists | proved, without don't-care on the reference |
 | Four-state reset check, scan shift check | pass on the RTL and the netlists |
 | Power ratios | pass: idle 8.7%, quarter rate 29.1% (`runs/power.rst`) |
-| CI | 920 s on a clean checkout (`runs/ci.rst`) |
+| Release 1.1 (ECO) | signed off; spec, patches, ECO stage, views, own checks (`runs/eco1.rst`) |
+| CI | 1,176 s on a clean checkout of 80a7f7d (`runs/ci.rst`) |
 
 Open, and listed as weaknesses rather than misses:
 
@@ -100,8 +107,15 @@ Open, and listed as weaknesses rather than misses:
   6 and 109 with the equivalence tool were undecided, and none was run for
   17 and 91 (`runs/mutants.rst`).
 * The rtl check rests 1,051 of its 61,977 compare points (multiplier
-  products and squares) on random cycles; the equivalence proof covers them.
-* DRC ran on 76 of the 378 windows of the release layout. Two more draws
+  products and squares) on random cycles in 1.0, and 1,046 of 62,265 in 1.1;
+  the equivalence proof covers them.
+* Release 1.1: the same eight mutants survive on the patched RTL and bench,
+  none in the new logic, and the clock-gate check's four mutant cases were
+  not run again on the patched RTL. In two-state runs from a random start
+  four of 1.0's RTL assertions fire at the first edge, and the bench still
+  passes. The case where a ring read returns 0 before a fresh status word
+  is exercised only after core resets (`runs/eco1_bench.rst`).
+* DRC ran on 76 of the 378 windows of each release layout. Two more draws
   were run on the earlier layout of 3395311 only.
 * The SRAM power and timing are those of their typical views, so they are
   estimates.
@@ -115,26 +129,30 @@ Open, and listed as weaknesses rather than misses:
 
 ## Targets and results
 
-Figures come from the recorded sign-off run of commit 9d37913
-(`runs/signoff_release.rst`) unless the source says otherwise.
+Release 1.0's figures come from its recorded sign-off run on commit 9d37913
+(`runs/signoff_release.rst`), release 1.1's from its release run on commit
+8854d58 of the layout built at 80a7f7d and from the own checks of its
+recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), unless the source
+says otherwise.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps, uncertainty 26 ps | +27.0 ps worst slack | sign-off, slack |
-| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | sign-off, slack |
-| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | sign-off, slack |
-| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | sign-off, goals |
-| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | sign-off, placement and goals |
-| Start utilization | 66% | 65.91% | `scripts/check_floorplan.py` |
-| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | sign-off, placement and size |
-| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | sign-off, routing; global route log |
-| DRC | no rule beyond a stock block's | 0 judged markers | sign-off, drc |
-| SLVT share | at most 32% | 18.4% | `scripts/check_cells.py`, final netlist |
-| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | `scripts/check_cells.py`, final netlist |
-| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | sign-off, clocks |
-| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | sign-off, ir |
-| Idle power / full load | at most 15% | 8.7% | `scripts/power_ratios.py`, 25.14 mW sustained |
-| Quarter rate / full load | at most 40% | 29.1% | `scripts/power_ratios.py` |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps, uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | sign-off, slack |
+| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | sign-off, slack |
+| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | sign-off, slack |
+| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | sign-off, goals |
+| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | sign-off, placement, goals and frozen |
+| Start utilization | 66% | 65.91% | (1.0's placement kept) | `scripts/check_floorplan.py` |
+| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | sign-off, placement and size |
+| Frozen check against 1.0's final layout | cells moved 0, removed 0; added at most 515, nets rerouted at most 718 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | sign-off, frozen and goals |
+| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | sign-off, routing; global route log |
+| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | sign-off, drc |
+| SLVT share | at most 32% | 18.4% | 18.3% | `scripts/check_cells.py`, final netlist |
+| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
+| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | sign-off, clocks |
+| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | sign-off, ir |
+| Idle power / full load | at most 15% | 8.7% | 8.7% | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained |
+| Quarter rate / full load | at most 40% | 29.1% | 29.1% | `scripts/power_ratios.py` |
 
 SRAM timing views are typical only, so every figure that rests on them is an
 estimate; sign-off derates those instances by 10%.
