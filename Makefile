@@ -3,6 +3,11 @@
 THREADS ?= 4
 export THREADS
 
+# Core period in ps, which the constraints read. Release 1.0 and 1.1 run at
+# 851 ps; the 1.25 GHz grade sets its own.
+CORE_PERIOD ?= 851
+export CORE_PERIOD
+
 SIGNOFF ?= signoff
 CONFIG := signoff/dpd_adapter.toml
 ECO1_CONFIG := signoff/dpd_adapter_eco1.toml

@@ -19,21 +19,21 @@ set_load 10 [get_ports {coef_data* coef_valid}]
 # synchronizer or on a word that the toggle handshake holds stable until the
 # far side acknowledges it, so one core period bounds the skew between bits.
 # Toggles and held status words towards the ring node
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold means nothing between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Toggles and held control and threshold words towards the core
-set_max_delay 851 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold means nothing between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # RESETS
 # rst_n is asynchronous and enters a reset synchronizer in each domain.
-set_max_delay 851 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to either clock at its synchronizers.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous and enters a reset synchronizer in each domain.
-set_max_delay 851 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no hold relation to either clock at its synchronizers.
 set_false_path -hold -from [get_ports ring_rst_n]
 

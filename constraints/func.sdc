@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 851 [get_ports clk]
+# The core period in ps is the speed grade's, which its flow and its
+# sign-off configuration set in CORE_PERIOD.
+create_clock -name clk -period $::env(CORE_PERIOD) [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # MODE

@@ -39,9 +39,18 @@ synth: $(FLOW_NETLIST)
 floorplan: $(FLOW_FLOORPLAN_DB)
 place: $(FLOW_PLACE_DB)
 
+# CORE PERIOD
+# The constraints take the period from the environment, so it is kept in a
+# file of the build folder that the stamps below hash.
+FLOW_PERIOD_FILE := $(FLOW_DIR)/core_period.txt
+
+$(FLOW_PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(CORE_PERIOD)" ]; then echo "$(CORE_PERIOD)" > $@; fi
+
 # SYNTHESIS
-$(FLOW_DIR)/synth/inputs.sha256: FORCE
-	@$(STAMP) $@ $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) scripts/cell_table.py
+$(FLOW_DIR)/synth/inputs.sha256: FORCE | $(FLOW_PERIOD_FILE)
+	@$(STAMP) $@ $(FLOW_RTL) tools/synth.tcl $(FLOW_SDC) scripts/cell_table.py $(FLOW_PERIOD_FILE)
 
 $(FLOW_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 	@rm -f $@
@@ -50,7 +59,7 @@ $(FLOW_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 
 # FLOORPLAN: outline, macros, taps, pins, scan swap, power grid
 $(FLOW_DIR)/floorplan/inputs.sha256: FORCE | $(FLOW_NETLIST)
-	@$(STAMP) $@ $(FLOW_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/netlist_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	@$(STAMP) $@ $(FLOW_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/netlist_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_PERIOD_FILE)
 
 $(FLOW_FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
 	@rm -f $@ $(FLOW_FLOORPLAN_DEF)
@@ -58,7 +67,7 @@ $(FLOW_FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
 
 # PLACEMENT: global placement, scan stitch, legalization, repair
 $(FLOW_DIR)/place/inputs.sha256: FORCE | $(FLOW_FLOORPLAN_DB)
-	@$(STAMP) $@ $(FLOW_FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/netlist_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	@$(STAMP) $@ $(FLOW_FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/netlist_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_PERIOD_FILE)
 
 $(FLOW_PLACE_DB): $(FLOW_DIR)/place/inputs.sha256
 	@rm -f $@ $(FLOW_PLACE_DEF)

@@ -11,10 +11,12 @@ gds = "build/flow/final/dpd_adapter.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "851" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "851" }
 
 # MEMORIES
 [[macro]]
