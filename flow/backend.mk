@@ -13,7 +13,7 @@ CHECKS_DIR := build/checks
 VIEWS_DIR := $(FLOW_DIR)/views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-BACKEND_COMMON := flow/session.tcl flow/settings.tcl flow/backend.mk $(sort $(wildcard constraints/*.sdc)) $(FLOW_PERIOD_FILE)
+BACKEND_COMMON := flow/session.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/backend.mk $(sort $(wildcard constraints/*.sdc)) $(FLOW_PERIOD_FILE)
 CHECK_SCRIPTS := flow/checks.tcl flow/mode_check.tcl
 FUNC_SDC := constraints/func.sdc
 

@@ -6,6 +6,32 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+# PORT GATES
+# A clock gate whose enable comes from an input port is clocked far ahead of
+# the port registers, whose mean arrival the port's budget counts from, since
+# hundreds of flops hang below it. Where a grade names a faster gate cell,
+# every such gate takes it before the tree is built, so that the tree is
+# balanced with the new gate delay.
+if {[info exists port_gate_master]} {
+    set port_gates {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[get_property $pin lib_pin_name] ne "ENA" || [get_name [get_property $path startpoint_clock]] ne "clk"} continue
+        if {[$inst getName] ni $port_gates} {
+            lappend port_gates [$inst getName]
+        }
+    }
+    foreach name $port_gates {
+        replace_cell [get_cells $name] $port_gate_master
+    }
+    puts "CTS port gates on $port_gate_master: [llength $port_gates]"
+    foreach name $port_gates {
+        puts "CTS port gate $name"
+    }
+}
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the registers, and their 50 ps of input hold would then take

@@ -87,12 +87,41 @@ for {set round 0} {$round < 5} {incr round} {
     set taps_per_row [expr {2.5 + ceil($core_width / (2.0 * $tap_distance))}]
     set tap_total [expr {$rows * $taps_per_row * $tap_area}]
 }
-set core_area [expr {$core_width * $core_height}]
 puts "FLOORPLAN standard cells with scan flops: [format %.1f $cell_area] um2 ($flop_count flops counted as SDFH)"
 puts "FLOORPLAN macros: [format %.1f $macro_area] um2 in [llength $macros] instances"
 puts "FLOORPLAN taps, estimated: [format %.1f $tap_total] um2"
 puts "FLOORPLAN core = ([format %.1f $cell_area] + [format %.1f $macro_area] + [format %.1f $tap_total]) / $utilization = [format %.1f $core_needed] um2"
 puts "FLOORPLAN core [format %.3f $core_width] x [format %.3f $core_height] um ($rows rows of $sites sites), die [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.4f [expr {$die_width / $die_height}]]"
+
+# RELEASED OUTLINE
+# A speed grade keeps the abstract of the released block, so its die, core
+# and pins come from the released floorplan and not from the area above.
+# Only the outline and the pins are read from it, and the rows, macros,
+# taps and grid are built from them as the release built them.
+if {[info exists ::env(OUTLINE_DEF)]} {
+    set in [open $::env(OUTLINE_DEF)]
+    set released [read $in]
+    close $in
+    set released_units [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $released] 1]
+    lassign [lrange [regexp -inline {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $released] 1 end] die_x0 die_y0 die_x1 die_y1
+    set row_left 1e12
+    set row_bottom 1e12
+    set row_top -1e12
+    foreach {-> x y} [regexp -all -inline -line {^ROW \S+ \S+ (-?\d+) (-?\d+) } $released] {
+        set row_left [expr {min($row_left, $x)}]
+        set row_bottom [expr {min($row_bottom, $y)}]
+        set row_top [expr {max($row_top, $y)}]
+    }
+    set die_width [expr {double($die_x1 - $die_x0) / $released_units}]
+    set die_height [expr {double($die_y1 - $die_y0) / $released_units}]
+    set core_margin [expr {double($row_left - $die_x0) / $released_units}]
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {double($row_top - $row_bottom) / $released_units + $row_height}]
+    set rows [expr {int(round($core_height / $row_height))}]
+    set sites [expr {int(round($core_width / $site_width))}]
+    puts "FLOORPLAN released outline from $::env(OUTLINE_DEF): die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um ($rows rows of $sites sites)"
+}
+set core_area [expr {$core_width * $core_height}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -313,12 +342,31 @@ foreach port [$block getBTerms] {
         default { lappend south_ports $name }
     }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:[format %.3f $middle_low]-[format %.3f $middle_high]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[format %.3f $middle_low]-[format %.3f $middle_high]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [snap_down $hub_centre 0.048] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+if {[info exists ::env(OUTLINE_DEF)]} {
+    # The released pins, each on its layer and place. The DEF read here
+    # holds only the outline and the pins, since the released nets and cells
+    # are not this netlist's.
+    foreach section {COMPONENTS NETS SPECIALNETS VIAS} {
+        regsub "\n$section \\d+ ;.*?\nEND $section" $released {} released
+    }
+    regsub -all -line {^(ROW|TRACKS|GCELLGRID) .*$} $released {} released
+    set outline_file $stage_dir/released_pins.def
+    set out [open $outline_file w]
+    puts -nonewline $out $released
+    close $out
+    read_def -floorplan_initialize $outline_file
+    set unplaced [lmap port [$block getBTerms] { expr {[$port getFirstPinPlacementStatus] eq "NONE" ? [$port getName] : [continue]} }]
+    if {[llength $unplaced]} {
+        error "[llength $unplaced] ports have no place in $::env(OUTLINE_DEF), such as [lindex $unplaced 0]"
+    }
+} else {
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    set_io_pin_constraint -pin_names $north_ports -region top:[format %.3f $middle_low]-[format %.3f $middle_high]
+    set_io_pin_constraint -pin_names $south_ports -region bottom:[format %.3f $middle_low]-[format %.3f $middle_high]
+    place_pin -pin_name clk -layer $pin_layer_vertical -location [list [snap_down $hub_centre 0.048] 0] -force_to_die_boundary
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5
+}
 
 # SCAN SWAP
 source [file join [file dirname [info script]] scan_swap.tcl]

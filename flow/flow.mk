@@ -14,7 +14,12 @@ STAMP := python3 scripts/stamp.py
 # The RTL is design.json's file list, macro models left out.
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("macros/")))' 2>/dev/null || echo $(sort $(wildcard rtl/*.sv)))
 FLOW_SDC := $(sort $(wildcard constraints/*.sdc))
-FLOW_SETTINGS := flow/settings.tcl
+# A speed grade adds its own settings file and the released floorplan whose
+# outline and pins it keeps.
+GRADE_SETTINGS ?=
+OUTLINE_DEF ?=
+export GRADE_SETTINGS
+FLOW_SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
 
 FLOW_NETLIST := $(FLOW_DIR)/synth/dpd_adapter.v
 FLOW_FLOORPLAN_DB := $(FLOW_DIR)/floorplan/floorplan.odb
@@ -59,11 +64,11 @@ $(FLOW_NETLIST): $(FLOW_DIR)/synth/inputs.sha256
 
 # FLOORPLAN: outline, macros, taps, pins, scan swap, power grid
 $(FLOW_DIR)/floorplan/inputs.sha256: FORCE | $(FLOW_NETLIST)
-	@$(STAMP) $@ $(FLOW_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/netlist_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_PERIOD_FILE)
+	@$(STAMP) $@ $(FLOW_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/netlist_edit.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(OUTLINE_DEF) $(FLOW_PERIOD_FILE)
 
 $(FLOW_FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha256
 	@rm -f $@ $(FLOW_FLOORPLAN_DEF)
-	$(call flow_stage,$(FLOW_DIR)/floorplan,STAGE_DIR=$(FLOW_DIR)/floorplan NETLIST=$(FLOW_NETLIST) $(call PNR_RUN,flow/floorplan.tcl,$(THREADS)))
+	$(call flow_stage,$(FLOW_DIR)/floorplan,STAGE_DIR=$(FLOW_DIR)/floorplan NETLIST=$(FLOW_NETLIST)$(if $(OUTLINE_DEF), OUTLINE_DEF=$(OUTLINE_DEF)) $(call PNR_RUN,flow/floorplan.tcl,$(THREADS)))
 
 # PLACEMENT: global placement, scan stitch, legalization, repair
 $(FLOW_DIR)/place/inputs.sha256: FORCE | $(FLOW_FLOORPLAN_DB)

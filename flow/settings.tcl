@@ -86,3 +86,10 @@ set sync_first_stage {*.stage1*}
 # fast corner than the flow's own timing did, so the ECO repairs hold up to
 # this margin in ps and counts every endpoint below it as open.
 set eco_hold_margin 3
+
+# SPEED GRADE
+# A speed grade's own settings, named by the grade's make file, follow and
+# override those above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
