@@ -28,6 +28,7 @@ include doc/doc.mk
 include tests/views/views.mk
 include tests/gates/gates.mk
 include eco/eco1/eco.mk
+include grade/1250/grade.mk
 
 .PHONY: all unit function early checks check-route ci eco1-ci signoff picture congestion-map route-probe
 
