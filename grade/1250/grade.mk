@@ -16,7 +16,7 @@ G1250_FINAL    := $(G1250_FLOW)/final
 g1250_args = FLOW_DIR=$(G1250_FLOW) CORE_PERIOD=$(G1250_PERIOD) GRADE_SETTINGS=$(G1250_SETTINGS) \
 	OUTLINE_DEF=$(FLOW_FLOORPLAN_DEF) FLOW_RTL="$(ECO1_RTL)" CHECKS_DIR=$(G1250_DIR)/checks
 
-.PHONY: g1250-synth g1250-place g1250-cts g1250-route g1250-eco g1250-final g1250-views g1250-early \
+.PHONY: g1250-signoff g1250-synth g1250-place g1250-cts g1250-route g1250-eco g1250-final g1250-views g1250-early \
 	g1250-check-route g1250-equivalence g1250-ci
 
 # LAYOUT
@@ -65,3 +65,34 @@ g1250-ci:
 	$(MAKE) g1250-route
 	$(MAKE) g1250-check-route
 	$(MAKE) g1250-equivalence
+
+# PATH CLASSES
+# Setup endpoints below a slack limit, grouped by the register groups at
+# their ends: release 1.1's final layout at 851 ps with less than 51 ps, the
+# same layout at 800 ps, and the grade's final layout at 800 ps. Each reads
+# its layout's own extraction.
+G1250_CLASSES := $(G1250_DIR)/path_classes
+path_classes = DB=$(1)/final.odb SPEF=$(1)/dpd_adapter_slow.spef CORE_PERIOD=$(2) SLACK_LIMIT=$(3) \
+	OUT=$(G1250_CLASSES)/$(4).txt PATHS_OUT=$(G1250_CLASSES)/$(4)_paths.rpt \
+	$(call PNR_RUN,scripts/path_classes.tcl,$(THREADS)) > $(G1250_CLASSES)/$(4).log 2>&1 \
+	|| { tail -n 5 $(G1250_CLASSES)/$(4).log; exit 1; }
+
+.PHONY: g1250-path-classes
+g1250-path-classes:
+	@mkdir -p $(G1250_CLASSES)
+	@$(call path_classes,$(ECO1_FLOW)/final,851,51,release_1.1_851)
+	@$(call path_classes,$(ECO1_FLOW)/final,800,0,release_1.1_800)
+	@$(call path_classes,$(G1250_FINAL),800,25,release_2.0_800)
+	@head -n 1 -q $(G1250_CLASSES)/*.txt
+
+# FULL SIGN-OFF OF THE GRADE
+# The grade's views, the sign-off command with its configuration, then the
+# grade's own checks; each runs even if one before it failed.
+g1250-signoff: g1250-views
+	@failed=""; \
+	$(call measure,sign-off-2.0) $(SIGNOFF) run $(G1250_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory g1250-checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make g1250-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make g1250-signoff: every step passed"
+
+-include grade/1250/checks.mk
