@@ -30,7 +30,7 @@ include tests/gates/gates.mk
 include eco/eco1/eco.mk
 include grade/1250/grade.mk
 
-.PHONY: all unit function early checks check-route ci eco1-ci signoff picture congestion-map route-probe
+.PHONY: all unit function early checks check-route ci eco1-ci signoff signoff-1175 picture congestion-map route-probe
 
 all: views
 
@@ -61,7 +61,7 @@ check-route: route
 
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
-# then proved equal to the RTL.
+# then proved equal to the RTL. Release 1.1 and the 1.25 GHz grade follow.
 ci:
 	$(MAKE) model
 	$(MAKE) function
@@ -75,6 +75,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) equivalence
 	$(MAKE) eco1-ci
+	$(MAKE) g1250-ci
 
 # Release 1.1: the patched copy and its bench, 1.0's own timing ECO and final
 # stage as the start, the ECO stage through routing with its router and
@@ -89,16 +90,32 @@ eco1-ci:
 	$(MAKE) eco1-equivalence
 
 # FULL SIGN-OFF
-# Every stage to the hand-off views, the sign-off command, and the project's
-# own checks on the final layout; then the same for release 1.1, the ECO on
-# that layout. Each runs even if one before it failed, and the target fails
-# at the end if any did.
+# Release 1.0 and then 1.1, the ECO on 1.0's final layout, and then release
+# 2.0, the 1.25 GHz grade. Each runs even if one before it failed, and the
+# target fails at the end if any did. The wall time and the peak memory of
+# each part go to build/signoff/usage.txt. The parts run one after another:
+# 1.1 starts from 1.0's final layout, and the grade beside them would need
+# the sum of both peaks.
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: views
+SIGNOFF_USAGE := $(SIGNOFF_OUT)/usage.txt
+measure = python3 scripts/peak_memory.py --out $(SIGNOFF_USAGE) --label $(1) --
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_USAGE)
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(call measure,release-1.0-and-1.1) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-and-1.1"; \
+	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.0"; \
+	cat $(SIGNOFF_USAGE); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Every stage of 1.0 to the hand-off views, the sign-off command and the
+# project's own checks on the final layout; then the same for release 1.1.
+signoff-1175: views
+	@failed=""; \
+	$(call measure,sign-off-1.0) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) gate-check gate-check-mutants || failed="$$failed gate-check"; \
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) xcheck-netlist NETLIST=$(FLOW_DIR)/final/dpd_adapter.v || failed="$$failed xcheck-netlist"; \
@@ -110,13 +127,13 @@ signoff: views
 	$(MAKE) pin-map pin-map-check || failed="$$failed pin-map"; \
 	$(MAKE) check-views check-views-faults || failed="$$failed check-views"; \
 	$(MAKE) eco1-src eco1-synth eco1-views || failed="$$failed eco1-layout"; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco1-sign-off"; \
+	$(call measure,sign-off-1.1) $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco1-sign-off"; \
 	$(MAKE) eco1-check-route eco1-check-route-faults || failed="$$failed eco1-check-route"; \
 	$(MAKE) eco1-equivalence || failed="$$failed eco1-equivalence"; \
 	$(MAKE) eco1-bench eco1-unit eco1-bench-faults || failed="$$failed eco1-bench"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1175: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1175: every step passed"
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the latest layout and reduced in size.
