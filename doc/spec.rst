@@ -705,6 +705,41 @@ to within one flop. No chain ends on a synchronizer's first stage.
 through its test enable. In the RTL the scan outputs are tied low; the chains
 are added in the layout.
 
+The 1.25 GHz grade (release 2.0)
+--------------------------------
+
+Release 2.0 is a second speed grade of the block for a radio unit that clocks
+the core at 1.25 GHz (800 ps). Its function, registers, cycle schedule and
+update interval are those of release 1.1. At 617 cycles one update takes
+494 ns instead of 525 ns. ``ring_clk`` and the shift mode stay at 10 ns.
+Releases 1.0 and 1.1 stay at 851 ps.
+
+The grade keeps the abstract of release 1.1, so that a top can take the views
+of either grade without a change to its floorplan:
+
+* The die, the core, the rows and the pins are read from the released
+  floorplan, not derived from the netlist's area. The macros, taps and grid
+  are then built from them by the same rules as in 1.0, and come out at the
+  same places. The LEF of 2.0 equals that of 1.1.
+* Synthesis runs at 800 ps and may grow the standard-cell area by at most
+  1.5% over that of 1.1's netlist. Placement then starts at no more than 67%
+  utilization. The rest of the time comes from threshold voltage, the clock
+  tree and placement, which keep the footprint.
+
+The constraints are the files of 1.0, with the core period in ps taken from
+``CORE_PERIOD``, which each grade's flow and sign-off configuration set. The
+port budgets keep their absolute values (capture 340 ps, coefficient port
+425 ps, ring 5 ns), because they follow from the neighbours' wires and not
+from the period. The crossings and the asynchronous resets are bounded by one
+core period, 800 ps.
+
+Clock gates whose enables come from input ports (the capture unit gates and
+the coefficient port's gates) hang far ahead of the port registers, since
+hundreds of flops lie below them, while the port budgets count from the port
+registers' mean clock arrival. In 2.0 these gates use the SLVT clock-gating
+cell, whose setup time is about 20 ps shorter than that of the RVT cell that
+the RTL instantiates. Every other gate keeps the RVT cell.
+
 Structure
 ---------
 
