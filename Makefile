@@ -90,26 +90,42 @@ eco1-ci:
 	$(MAKE) eco1-equivalence
 
 # FULL SIGN-OFF
-# Release 1.0 and then 1.1, the ECO on 1.0's final layout, and then release
-# 2.0, the 1.25 GHz grade. Each runs even if one before it failed, and the
-# target fails at the end if any did. The wall time and the peak memory of
-# each part go to build/signoff/usage.txt. The parts run one after another:
-# 1.1 starts from 1.0's final layout, and the grade beside them would need
-# the sum of both peaks.
+# Release 1.0 and then 1.1, the ECO on 1.0's final layout, and release 2.0,
+# the 1.25 GHz grade. Each runs even if one before it failed, and the target
+# fails at the end if any did. The wall time and the peak memory of each part
+# and of each sign-off run go to build/signoff/usage.txt. 1.1 starts from
+# 1.0's final layout, so those two run in turn. The grade runs after them,
+# or with SIGNOFF_BESIDE=1 beside them, which needs the sum of the measured
+# peaks (run record of the 1.25 GHz grade); its log then goes to
+# build/signoff/release-2.0.log. The floorplan of 1.0 and the patched copy,
+# which both parts read, are made first.
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_BESIDE ?=
 SIGNOFF_USAGE := $(SIGNOFF_OUT)/usage.txt
 measure = python3 scripts/peak_memory.py --out $(SIGNOFF_USAGE) --label $(1) --
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_USAGE)
+	@$(MAKE) --no-print-directory eco1-src floorplan
+ifeq ($(SIGNOFF_BESIDE),1)
+	@failed=""; \
+	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff > $(SIGNOFF_OUT)/release-2.0.log 2>&1 & grade=$$!; \
+	$(call measure,release-1.0-and-1.1) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-and-1.1"; \
+	wait $$grade || failed="$$failed 2.0"; \
+	tail -n 40 $(SIGNOFF_OUT)/release-2.0.log; \
+	cat $(SIGNOFF_USAGE); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+else
 	@failed=""; \
 	$(call measure,release-1.0-and-1.1) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-and-1.1"; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.0"; \
 	cat $(SIGNOFF_USAGE); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+endif
 
 # Every stage of 1.0 to the hand-off views, the sign-off command and the
 # project's own checks on the final layout; then the same for release 1.1.
@@ -137,10 +153,13 @@ signoff-1175: views
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the latest layout and reduced in size.
+# The grade's picture is PICTURE_DEF=build/g1250/flow/final/dpd_adapter.def
+# PICTURE_OUT=runs/layout_1250.png.
 PICTURE_DEF ?= $(FLOW_PLACE_DEF)
+PICTURE_OUT ?= runs/layout.png
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) IMAGE=build/layout_full.png openroad -no_init -exit scripts/layout_image.tcl > build/layout_picture.log 2>&1
-	convert build/layout_full.png -resize 60% -colors 64 runs/layout.png
+	convert build/layout_full.png -resize 60% -colors 64 $(PICTURE_OUT)
 
 # CONGESTION MAP
 flow_setting = $(shell awk '$$1 == "set" && $$2 == "$(1)" { print $$3 }' $(FLOW_SETTINGS))
