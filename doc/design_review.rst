@@ -173,3 +173,75 @@ a reading of the plan.
      - sign-off rtl check without an exception list; equivalence proof
        without don't-care; bench runs bit-exact as before
 
+
+The 1.25 GHz grade
+------------------
+
+The plan's section on the grade was reviewed in the same way before the
+grade's layout began, from the requirements, the plan, the released design's
+documents, run records, constraints and flow scripts, the SRAM and cell
+Liberty and the sign-off command's documentation, by reading only. The
+clock-tree OCV arithmetic, the crossings at 0.800 ns and the testbench's
+frame and window lengths at 800 ps were found sound. Hold in the shift mode
+under useful skew was not quantified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``cap0_tvalid`` reaches the enable of the capture unit gate, which
+       hangs on a quadrant driver about 200 ps ahead of the port registers'
+       mean arrival (370.4 ps at SS). At 800 ps that leaves 800 - 26 - 340 -
+       370.4 - 55.6 = +8 ps before the input driver's 24 to 34 ps, so this
+       class is near -20 ps and probably the block's worst. ``coef_ready``
+       into the coefficient port's gates is near 0 ps.
+     - serious
+     - Port inputs into early-clocked gates are the first class to close.
+       The plan moves those gates down the tree, judged at the tree stage.
+       The layout kept the tree and gave these gates the SLVT gate cell
+       instead (see the run record for why).
+     - the grade's sign-off slack and port checks in ``func`` at SS, and the
+       worst paths before and after in the run record of the grade
+   * - S2
+     - A floorplan derived from the netlist's area grows by a row pair at
+       0.85% more area (474 to 476 rows, 35,293 um2 over the 35,007 um2
+       goal) and changes the LEF. Pinned at 1.1's die instead, 5% more area
+       starts at 68.1%.
+     - serious
+     - The floorplan reads die, core and pins from the released floorplan.
+       Start utilization at most 67%, synthesis within 1.5% more
+       standard-cell area than 1.1's netlist.
+     - the grade's floorplan check (utilization, released outline, area
+       budget), the outline goal, the view check against 1.1's LEF
+   * - S3
+     - A later SRAM clock gains a read path nothing, since the SRAM read has
+       about 540 ps in hand at 800 ps, and costs hold padding at one to one
+       against the 50 ps SRAM hold.
+     - minor
+     - The SRAM clock advance stays as it is.
+     - the grade's sign-off hold at FF on the SRAM inputs
+   * - S4
+     - A path with slack s at 851 ps has s - 51 ps at 800 ps, so the
+       sign-off's worst path needs 24 ps and the flow's 33 ps, not 51.
+     - minor
+     - Arithmetic corrected in the plan.
+     - the path classes at 851 and 800 ps in the run record
+   * - S5
+     - A first set of the grade's limits scaled the SRAM powers for IR by
+       1250/1175, while the specification gives fixed figures.
+     - minor
+     - The limits keep the specification's figures.
+     - the grade's sign-off ir check
+   * - S6
+     - Running the three releases side by side in ``make signoff`` was not
+       measured for memory, and 1.1 starts from 1.0's final database.
+     - minor
+     - 1.0 and 1.1 run in turn, and the grade after them or, once both peaks
+       are measured, beside them.
+     - wall time and peak memory in the run record of the grade
