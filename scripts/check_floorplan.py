@@ -31,6 +31,14 @@ def tcl_settings(path):
     return found
 
 
+def merged_settings(paths):
+    """Settings of several files, each overriding those before it."""
+    found = {}
+    for path in paths:
+        found.update(tcl_settings(path))
+    return found
+
+
 def lef_masters(paths):
     """{master: (width, height, symmetry, class)} in um."""
     masters = {}
@@ -102,6 +110,64 @@ def def_sections(path):
     return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "special": special, "rows": rows}
 
 
+def outline_parts(path, masters):
+    """What a speed grade keeps of a floorplan: die, rows, pin shapes and places, macro places and supply wires."""
+    text = Path(path).read_text()
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            raise CannotRun(f"{path} has no {name} section")
+        return match[1]
+
+    die = re.search(r"^DIEAREA\s*(.*?)\s*;", text, re.M)
+    rows = sorted(" ".join(row.split()) for row in re.findall(r"^ROW\s+(.*?);", text, re.M))
+    if not die or not rows:
+        raise CannotRun(f"{path} has no {'DIEAREA' if not die else 'ROW'} lines")
+    pins = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+(.*?);", section("PINS"), re.M | re.S):
+        ports = []
+        for port in re.split(r"\+\s+PORT\b", match[2]):
+            shapes = sorted(re.findall(r"\+\s+LAYER\s+(\S+)(?:\s+MASK\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port))
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+            if shapes or place:
+                ports.append((tuple(shapes), place.groups() if place else None))
+        pins[match[1].replace("\\", "")] = sorted(ports, key=repr)
+    macros = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section("COMPONENTS"), re.M | re.S):
+        if masters.get(match[2], (0, 0, [], ""))[3].startswith("BLOCK"):
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match[3])
+            macros[match[1].replace("\\", "")] = (match[2], place.groups() if place else None)
+    # Each supply net's wires and vias as a count of their normalized statements
+    supplies = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section("SPECIALNETS"), re.M | re.S):
+        wires = re.split(r"\+\s+ROUTED\b|\bNEW\b", match[2])[1:]
+        supplies[match[1]] = collections.Counter(" ".join(wire.split()) for wire in wires)
+    if not pins or not any(supplies.values()):
+        raise CannotRun(f"{path} has no {'pins' if not pins else 'supply wires'}")
+    return {"die": " ".join(die[1].split()), "rows": rows, "pins": pins, "macros": macros, "supplies": supplies}
+
+
+def standard_cell_area(path):
+    """The top's chip area in a synthesis cell usage report, less the SRAM macros listed beside it, in um2."""
+    text = Path(path).read_text()
+    tops = list(re.finditer(r"^\s*Chip area for top module '([^']*)':\s*([\d.]+)\s*$", text, re.M))
+    if len(tops) != 1:
+        raise CannotRun(f"{path} has {len(tops)} lines with the top's chip area, not one")
+    headers = [match for match in re.finditer(r"^=== (.+) ===\s*$", text, re.M) if match.start() < tops[0].start()]
+    if not headers:
+        raise CannotRun(f"{path} has no block header before the top's chip area")
+    block = text[headers[-1].end():tops[0].start()]
+    macros = [float(area) for _, area, cell in re.findall(r"^\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", block, re.M)
+              if cell.startswith(("fakeram", "fakeregfile"))]
+    if not macros:
+        raise CannotRun(f"{path} lists no SRAM macro in the block of the top's chip area")
+    area = float(tops[0][2]) - sum(macros)
+    if area <= 0:
+        raise CannotRun(f"{path}: the SRAM macros take all of the chip area")
+    return area
+
+
 # CHECKS
 
 class Report:
@@ -123,6 +189,12 @@ def utilization(report, start, masters, settings):
         width, height, _, _ = masters[component["master"]]
         used += width * height
     share = 100 * used / core_area
+    # A speed grade keeps the released outline, so its utilization is bounded
+    # from above only.
+    if "utilization_max" in settings:
+        ceiling = 100 * float(settings["utilization_max"])
+        report.item(share <= ceiling, "utilization", f"{share:.2f}% of the core at the start of placement (at most {ceiling:g})")
+        return
     target = 100 * float(settings["utilization"])
     report.item(abs(share - target) <= 1, "utilization", f"{share:.2f}% of the core at the start of placement (target {target:g} +- 1)")
 
@@ -355,24 +427,58 @@ def scan(report, placed, settings):
                 + (f"; {len(problems)} problems, such as {problems[0]}" if problems else ""))
 
 
+def released(report, start, reference, reference_path):
+    problems = []
+    if start["die"] != reference["die"]:
+        problems.append(f"die area {start['die']}, released {reference['die']}")
+    if start["rows"] != reference["rows"]:
+        problems.append(f"{len(set(start['rows']) ^ set(reference['rows']))} rows differ")
+    for key in ("pins", "macros"):
+        names = sorted(set(start[key]) | set(reference[key]))
+        moved = [name for name in names if start[key].get(name) != reference[key].get(name)]
+        if moved:
+            problems.append(f"{key} differ on {len(moved)}: {', '.join(moved[:3])}")
+    for net in sorted(set(start["supplies"]) | set(reference["supplies"])):
+        ours, theirs = start["supplies"].get(net, collections.Counter()), reference["supplies"].get(net, collections.Counter())
+        if ours != theirs:
+            problems.append(f"{net} differs in {sum(((ours - theirs) + (theirs - ours)).values())} wires")
+    wires = sum(sum(counts.values()) for counts in reference["supplies"].values())
+    report.item(not problems, "released", f"die, {len(reference['rows'])} rows, {len(reference['pins'])} pins, {len(reference['macros'])} macros "
+                f"and {wires} supply wires against {reference_path}" + (f"; {'; '.join(problems)}" if problems else ""))
+
+
+def area(report, cells, reference, budget):
+    ratio = cells / reference
+    report.item(ratio <= 1 + budget / 100, "area", f"standard cells {cells:.1f} um2 against {reference:.1f} um2 in the reference, ratio {ratio:.4f} (budget +{budget:g}%)")
+
+
 def main():
     # Exit status 0 when every check passes, 1 when one fails, 2 when one cannot run.
     parser = argparse.ArgumentParser(description="Holds the placed design and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan", help="DEF at the start of placement (default: the floorplan stage beside the placed DEF)")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="flow settings; each file given again overrides those before it (default: flow/settings.tcl)")
+    parser.add_argument("--released", help="floorplan DEF of the release whose outline, pins, macros and supply straps the floorplan keeps")
+    parser.add_argument("--area", help="cell usage report of the synthesis run")
+    parser.add_argument("--area-reference", help="cell usage report that the standard-cell area is held to")
+    parser.add_argument("--area-budget", type=float, help="growth of the standard-cell area allowed over the reference, in percent")
     args = parser.parse_args()
+    args.settings = args.settings or ["flow/settings.tcl"]
 
     try:
         floorplan = Path(args.floorplan) if args.floorplan else Path(args.placed).parent.parent / "floorplan" / Path(args.placed).name
-        for path in (Path(args.placed), floorplan, Path(args.settings)):
+        area_files = [args.area, args.area_reference] if args.area or args.area_reference else []
+        if area_files and (None in area_files or args.area_budget is None):
+            raise CannotRun("--area, --area-reference and --area-budget go together")
+        inputs = [args.placed, floorplan, *args.settings, *([args.released] if args.released else []), *area_files]
+        for path in map(Path, inputs):
             if not path.is_file():
                 raise CannotRun(f"{path} is missing")
-        settings = tcl_settings(args.settings)
+        settings = merged_settings(args.settings)
         needed = ["utilization", "aspect_ratio", "macro_halo", "lanes", "row_height", "core_chains", "ring_chains",
                   "sync_first_stage", "signal_layers", "power_layers"] + ROLE_PATTERNS
         if missing := [name for name in needed if name not in settings]:
-            raise CannotRun(f"{args.settings} lacks {', '.join(missing)}")
+            raise CannotRun(f"settings {', '.join(args.settings)} lack {', '.join(missing)}")
         platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
         macro_names = ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"]
         lef_paths = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")] + [platform / f"{name}.lef" for name in macro_names]
@@ -384,7 +490,11 @@ def main():
         unknown = sorted({one["master"] for one in list(placed["components"].values()) + list(start["components"].values())} - masters.keys())
         if unknown:
             raise CannotRun(f"no LEF size for {', '.join(unknown[:3])}")
-    except (CannotRun, OSError, TypeError, AttributeError) as error:
+        if args.released:
+            outlines = outline_parts(floorplan, masters), outline_parts(args.released, masters)
+        if area_files:
+            areas = [standard_cell_area(path) for path in area_files]
+    except (CannotRun, OSError, TypeError, AttributeError, ValueError) as error:
         print(f"CANNOT RUN: {error}")
         return 2
 
@@ -397,7 +507,11 @@ def main():
         macros(report, placed, masters, lefs, settings)
         layers(report, placed, settings)
         scan(report, placed, settings)
-    except CannotRun as error:
+        if args.released:
+            released(report, *outlines, args.released)
+        if area_files:
+            area(report, *areas, args.area_budget)
+    except (CannotRun, ValueError) as error:
         print(f"CANNOT RUN: {error}")
         return 2
     print(f"check_floorplan: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
