@@ -15,10 +15,12 @@ SCAN_SEED       ?= 1
 SCAN_THREADS    ?=
 SCAN_TRACE      := python3 tests/scan/scan_chains.py
 SCAN_BREAK      := python3 tests/scan/break_chain.py
-SCAN_MODELS      = $(XCHECK_RVT_MODELS) $(sort $(wildcard build/checks/xcheck/cells/*.v)) $(XCHECK_MACROS)
-
-# Named in full, because this file can be read before the reset check's.
-SCAN_CELLS      := build/checks/xcheck/cells/.done
+# The LVT and SLVT models that the reset check writes, named in full because
+# this file can be read before the reset check's. A call that moves
+# XCHECK_DIR moves this folder with it.
+SCAN_CELL_DIR   ?= build/checks/xcheck/cells
+SCAN_MODELS      = $(XCHECK_RVT_MODELS) $(sort $(wildcard $(SCAN_CELL_DIR)/*.v)) $(XCHECK_MACROS)
+SCAN_CELLS      := $(SCAN_CELL_DIR)/.done
 
 # A Verilog netlist can be given instead of the DEF.
 SCAN_NETLIST    ?= $(SCAN_DIR)/dpd_adapter.v

@@ -87,10 +87,15 @@ $(XCHECK_DIR)/cells/.done: tests/xcheck/xcheck.mk
 	done
 	@touch $@
 
+# A layout netlist may hold LVT and SLVT gate cells, whose probes the file
+# beside the bench binds.
+XCHECK_VT_PROBES = $(dir $(XCHECK_BENCH))xcheck_gate_vt.sv
+
 xcheck-netlist: $(XCHECK_DIR)/cells/.done
 	$(call xcheck_need_sim,SIM_NETLIST_RUN)
 	@test -f "$(NETLIST)" || { echo "xcheck-netlist: no netlist at $(NETLIST)"; exit 1; }
+	@test -f "$(XCHECK_VT_PROBES)" || { echo "xcheck-netlist: no probe file at $(XCHECK_VT_PROBES)"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)/netlist
 	@printf '%s\n' $(XCHECK_RVT_MODELS) $(sort $(wildcard $(XCHECK_DIR)/cells/*.v)) $(XCHECK_MACROS) \
-	  $(NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist/files.f
+	  $(NETLIST) $(XCHECK_BENCH) $(XCHECK_VT_PROBES) > $(XCHECK_DIR)/netlist/files.f
 	@$(call xcheck_run,$(XCHECK_DIR)/netlist/files.f,$(XCHECK_DIR)/netlist/$(notdir $(patsubst %/,%,$(dir $(NETLIST)))).log,xcheck $(NETLIST),SIM_NETLIST_RUN)
