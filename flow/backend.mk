@@ -140,10 +140,12 @@ POWER_FILES := $(CHECKS_DIR)/power/gate/files.f
 # Bench files in place of the script's default, tb/dpd_adapter_tb.sv
 POWER_BENCH ?=
 POWER_SIM_THREADS ?=
+# Core period in ns of the bench, the script's own (0.851) when empty
+POWER_PERIOD ?=
 
 power-ratios: $(FINAL_DB)
 	python3 scripts/power_ratios.py --netlist $(FLOW_DIR)/final/dpd_adapter.v \
 		--libs $(POWER_LIBS) --macro-models $(sort $(wildcard macros/*.sv)) \
 		--gate-files $(POWER_FILES) --gate-sim '$(call SIM_RUN,$(POWER_FILES),power_dump,1,$(POWER_SIM_THREADS))' \
 		--db $(FINAL_DB) --spef $(FLOW_DIR)/final/dpd_adapter_typical.spef --out $(CHECKS_DIR)/power \
-		--pnr '$(call PNR_RUN,scripts/power_report.tcl,$(THREADS))'$(if $(POWER_BENCH), --bench $(POWER_BENCH))
+		--pnr '$(call PNR_RUN,scripts/power_report.tcl,$(THREADS))'$(if $(POWER_BENCH), --bench $(POWER_BENCH))$(if $(POWER_PERIOD), --period-ns $(POWER_PERIOD))
