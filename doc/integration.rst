@@ -81,6 +81,87 @@ register ``SKIPPED`` (0x09), a count of skipped updates for each band
      - 646
      - not inverted
 
+Release 2.0, the 1.25 GHz grade
+-------------------------------
+
+Release 2.0 is release 1.1's function with ``clk`` at 800 ps (1.25 GHz),
+laid out again in ``build/g1250`` (specification, section "The 1.25 GHz grade
+(release 2.0)"). ``ring_clk``, the shift mode and every port budget in ps
+are unchanged. For a top that takes the grade in place of 1.1:
+
+* The LEF is shared. The grade's LEF equals 1.1's byte for byte, which
+  ``make g1250-check-views`` compares, so the floorplan, the pins, the
+  straps and the top's routing stay as they are.
+* The Liberty views, netlist, SPEF, GDS and SDC are the grade's own
+  (``make g1250-views`` writes them into ``build/g1250/flow/views/``). The
+  SDC has ``clk`` at 800 ps and the crossings' bound at 800 ps. The top's
+  clock for the block becomes 800 ps, and the top must be timed again with
+  the grade's Liberty: the port arcs move by up to 68 ps against 1.1's (slow
+  corner, table below), because the grade is a new layout with its own
+  tree and repair.
+* The mean clock arrival at the port registers, which sets the port
+  budgets, is 11 ps earlier on ``clk`` and 22 ps earlier on ``ring_clk`` at
+  the slow corner than in 1.1 (table below).
+* The scan chains have 1.1's lengths: chains 0 to 6 hold 1,200 flops,
+  chains 7 to 15 hold 1,199 and chain 16 on ``ring_clk`` holds 646. The
+  flops on each chain are the grade's own, so test patterns are generated
+  again from the grade's netlist.
+* The sign-off of the grade is ``signoff/dpd_adapter_1250.toml`` with the
+  locked limits of the grade, and its record is the run record "The 1.25 GHz
+  grade".
+
+.. list-table:: Mean clock arrival at the port registers, ps, release 1.1 / 2.0
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 371.1 / 360.2
+     - 275.0 / 266.1
+     - 221.1 / 213.7
+   * - ``ring_clk``
+     - 192.1 / 170.3
+     - 140.5 / 124.5
+     - 111.3 / 99.0
+
+.. list-table:: Port arcs of the slow Liberty view, rising edge, ps, release 1.1 / 2.0
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - 1.1
+     - 2.0
+   * - ``cap0_tvalid``
+     - setup / hold
+     - 54.9 / 275.4
+     - 18.8 / 262.1
+   * - ``cap1_tdata[127]``
+     - setup / hold
+     - -173.4 / 266.8
+     - -141.2 / 229.6
+   * - ``coef_ready``
+     - setup / hold
+     - -53.7 / 264.2
+     - -54.9 / 226.0
+   * - ``cap0_tready``
+     - clock to output, max / min
+     - 586.9 / 485.4
+     - 644.4 / 459.6
+   * - ``coef_valid``
+     - clock to output, max / min
+     - 479.3 / 410.2
+     - 489.3 / 415.8
+   * - ``ring_out_valid``
+     - clock to output, max / min
+     - 341.2 / 289.6
+     - 370.3 / 318.7
+
+The arrivals are sign-off figures ``clock_arrival_<clock>_func_<corner>_ns``
+of 1.1's release run and of the grade's first full sign-off run, and the
+arcs come from the view checks of the same layouts.
+
 Views
 -----
 
