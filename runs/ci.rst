@@ -35,6 +35,11 @@ link, so every stage started empty.
      - the recorded sign-off run of the same design ran beside it, with 4
        threads
 
+   * - f151f0b (1.25 GHz grade added)
+     - 1,573 s (26.2 min)
+     - pass
+     - the grade's first full sign-off run ran beside it, with 4 threads
+
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
 
@@ -67,3 +72,11 @@ router and slack check, the ECO's final stage (20 and 7 s) and the
 equivalence proof of its netlist against the patched RTL (40 s). The run of
 80a7f7d took 256 s longer than that of 9d37913, and stays within the
 30-minute aim.
+
+The 1.25 GHz grade adds ``make g1250-ci`` after ``eco1-ci``: its early
+constraint check on the placed design, its flow through detailed routing
+(synthesis 14 s, floorplan 1 s, placement 13 s, tree 46 s, routing 54 s and
+the shift-mode check 8 s in the development build), the router and slack
+check and the equivalence proof of its final or routed netlist (35 s). The
+run of f151f0b took 397 s longer than that of 80a7f7d and stays within the
+30-minute aim, so nothing was moved out of CI.
