@@ -137,3 +137,43 @@ in ``func`` mode unless the stage says otherwise.
      - as above
      - 16,446
      - ``eco1.rst``
+   * - 1.25 GHz grade: release 1.1's layout timed at 800 ps
+     - 9301db7 (``make g1250-path-classes``)
+     - analysis of 1.1's final layout
+     - -33.1 (flow extraction; +26.7 at 851 ps with sign-off's)
+     - 220 endpoints
+     -
+     -
+     -
+     - 16,446
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade, attempt 1: synthesis at 800 ps
+     - 9301db7 with 1.0's tree stage
+     - detailed routing
+     - -6.0 (tree -20.6)
+     - -6.6
+     - +1.4 (FF)
+     - 147 edges over the adjusted capacity
+     - 0 router
+     - 16,509 after the tree
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade, attempt 2: SLVT gate cell on port-enabled gates
+     - 9301db7
+     - detailed routing and final stage
+     - +6.0 (tree +10.6)
+     - 0
+     - +3.4 (FF)
+     - 183 edges over the adjusted capacity
+     - 0 router
+     - 16,645
+     - ``grade_1250.rst``
+   * - 1.25 GHz grade, first full sign-off
+     - layout of attempt 2
+     - 28 checks pass; record fails (no recorded row yet)
+     - +7.8
+     - 0
+     - +3.1 (FF)
+     - as above
+     - 0 router, 0 judged in the deck
+     - 16,645
+     - ``grade_1250.rst``
