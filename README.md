@@ -27,7 +27,28 @@ stage adds 403 cells in free sites with every 1.0 cell, pin and strap in
 place. The LEF is unchanged. `runs/eco1_region.png` shows where the new
 cells went.
 
+Release 2.0 is the 1.25 GHz grade: release 1.1's function and RTL laid out
+again with the core clock at 800 ps, in its own build folder
+(`grade/1250/`, `build/g1250/`). It keeps 1.1's abstract (the LEF is equal),
+so a top can take either grade's views. Synthesis at 800 ps and the SLVT
+clock-gating cell on the gates whose enables come from input ports closed
+the period; the run record is `runs/grade_1250.rst`, and
+`runs/layout_1250.png` is its routed layout.
+
 ## Status
+
+**Release 2.0 (1.25 GHz grade) is not declared yet.** Its first full
+sign-off run, `signoff run signoff/dpd_adapter_1250.toml -j 4` on the
+development build of the grade's design files of commit 9301db7, passed 28
+checks and failed only record, because `runs/signoff.csv` had no row of the
+grade before a recorded run (frozen, antenna, rebuilt, levels and faults
+had nothing to judge). Figures: setup +7.8 ps at SS (`coef_ready` into the
+coefficient unit), hold +3.1 ps at FF, shift +355.3/+3.1 ps, clock slew
+23.0 ps, port skew 16.5 ps, IR 2.15% (VDD) and 1.08% (VSS), 147.5 mW,
+update interval 617, die 35,007 um2, mutants 26 of 30 and 16 of 20,
+gatesim 24 of 24. Every own check of the grade passed on that build
+(`make g1250-checks`). The recorded run of all three releases and the
+grade's release run are still to be made (see below).
 
 **Release 1.1 is commit 8854d58.** `signoff run
 signoff/dpd_adapter_eco1.toml --release` on it gave **SIGNOFF PASS** under
@@ -100,6 +121,16 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 
 Open, and listed as weaknesses rather than misses:
 
+* Release 2.0: the capture unit gates still hang about 215 ps ahead of the
+  port registers' mean clock arrival, not within 30 ps as the plan asked,
+  since each drives 786 flops and 68 gates and a cloned gate is a register
+  group that the equivalence proof cannot pair. Their class meets timing by
+  the SLVT gate cell (+22 ps in the flow), and the coefficient port's input
+  class is now the grade's worst (+7.8 ps at sign-off).
+* Release 2.0: two sign-off runs beside each other reached 42.9 GB of the
+  machine's 47 GB (the grade's at 21.3 GB alone), so `make signoff` runs the
+  three releases in turn and takes about as long as their sum.
+
 * Eight mutants survive in the sign-off's count (6, 12, 17 and 21 over all
   modules; 91, 93, 105 and 109 in control logic), since its bench sees only
   ports and none of them changes a port in any cycle of the twelve runs. The
@@ -132,27 +163,29 @@ Open, and listed as weaknesses rather than misses:
 Release 1.0's figures come from its recorded sign-off run on commit 9d37913
 (`runs/signoff_release.rst`), release 1.1's from its release run on commit
 8854d58 of the layout built at 80a7f7d and from the own checks of its
-recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), unless the source
-says otherwise.
+recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), and release 2.0's
+from the grade's first full sign-off run and own checks on the development
+build of the design files of commit 9301db7 (`runs/grade_1250.rst`),
+unless the source says otherwise.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps, uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | sign-off, slack |
-| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | sign-off, slack |
-| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | sign-off, slack |
-| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | sign-off, goals |
-| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | sign-off, placement, goals and frozen |
-| Start utilization | 66% | 65.91% | (1.0's placement kept) | `scripts/check_floorplan.py` |
-| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | sign-off, placement and size |
-| Frozen check against 1.0's final layout | cells moved 0, removed 0; added at most 515, nets rerouted at most 718 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | sign-off, frozen and goals |
-| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | sign-off, routing; global route log |
-| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | sign-off, drc |
-| SLVT share | at most 32% | 18.4% | 18.3% | `scripts/check_cells.py`, final netlist |
-| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
-| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | sign-off, clocks |
-| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | sign-off, ir |
-| Idle power / full load | at most 15% | 8.7% | 8.7% | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained |
-| Quarter rate / full load | at most 40% | 29.1% | 29.1% | `scripts/power_ratios.py` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 (800 ps) | Source |
+|---|---|---|---|---|---|
+| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps (2.0: 800 ps), uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | +7.8 ps | sign-off, slack |
+| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | +3.1 ps | sign-off, slack |
+| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | setup +355.3 ps, hold +3.1 ps | sign-off, slack |
+| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | 617 cycles | sign-off, goals |
+| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | 1.1's, LEF equal | sign-off, placement, goals and frozen; view check |
+| Start utilization | 66% (2.0: at most 67%) | 65.91% | (1.0's placement kept) | 66.88% | `scripts/check_floorplan.py` |
+| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | 100,663 (83,307 synthesized) | sign-off, placement and size |
+| Frozen check against 1.0's final layout | cells moved 0, removed 0; added at most 515, nets rerouted at most 718 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | (new layout) | sign-off, frozen and goals |
+| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | 0 markers; 183 edges over the adjusted capacity | sign-off, routing; global route log |
+| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | sign-off, drc |
+| SLVT share | at most 32% | 18.4% | 18.3% | 20.4% | `scripts/check_cells.py`, final netlist |
+| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
+| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | 23.0 ps | sign-off, clocks |
+| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 2.15% (15.1 mV), VSS 1.08% | sign-off, ir |
+| Idle power / full load | at most 15% | 8.7% | 8.7% | 9.0% (26.73 mW workload, 2.42 mW idle) | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained in 1.0 |
+| Quarter rate / full load | at most 40% | 29.1% | 29.1% | 29.7% (7.93 mW) | `scripts/power_ratios.py` |
 
 SRAM timing views are typical only, so every figure that rests on them is an
 estimate; sign-off derates those instances by 10%.
@@ -170,7 +203,11 @@ constraint check on the placed design and the floorplan check. For release
 1.1 it then applies the patches, runs the patched bench and the skip-count
 unit bench, builds 1.0's final database, runs the ECO stage through routing
 with its router and slack check, and proves the ECO netlist equal to the
-patched RTL (`make eco1-ci`; 1,176 s in all on 80a7f7d, `runs/ci.rst`). Other targets:
+patched RTL (`make eco1-ci`). Last, for release 2.0, it runs the grade's
+early check, flow through detailed routing, router and slack check and
+equivalence proof (`make g1250-ci`; 1,573 s in all on f151f0b,
+`runs/ci.rst`). `CORE_PERIOD` (default 851) sets the core period in ps that
+the constraints read; the grade's targets set 800. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -189,7 +226,11 @@ patched RTL (`make eco1-ci`; 1,176 s in all on 80a7f7d, `runs/ci.rst`). Other ta
 | `make eco1-bench`, `eco1-unit`, `eco1-bench-faults` | the patched bench, the skip-count unit bench (wrap of each count) and eight planted faults |
 | `make eco1-layout`, `eco1-views` | the ECO stage on 1.0's final database, then 1.0's final stage, GDS and views on it (`build/eco1/flow`) |
 | `make eco1-check-route`, `eco1-equivalence`, `eco1-checks` | the ECO stage's router and slack check, the proof of its netlist against the patched RTL, and 1.0's own checks on the ECO layout |
-| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks, then the same for release 1.1; `SIGNOFF_FLAGS=--record` records both |
+| `make g1250-route`, `g1250-views` | release 2.0: the patched copy synthesized at 800 ps and laid out with 1.0's stages and `grade/1250/settings.tcl` (`build/g1250/flow`) |
+| `make g1250-early`, `g1250-check-route`, `g1250-equivalence` | the grade's early constraint check, router and slack check, and the proof of its last netlist against the patched RTL |
+| `make g1250-checks` | the grade's own checks: floorplan against the released one and the area budget, scan shift, reset check, cells, power ratios at 800 ps, layout reports, pin map, views against 1.1's LEF, with their planted faults |
+| `make g1250-path-classes` | setup path classes of 1.1's layout at 851 and 800 ps and of the grade's at 800 ps |
+| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks for 1.0, then 1.1, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all three |
 
 `build/` is a plain folder in a clean checkout. `THREADS` (default 4) pins the
 thread count of every tool run.
