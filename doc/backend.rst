@@ -47,6 +47,16 @@ A stage is redone only when the content of one of its inputs changes, by
 the stamp of the front-end fragment. ``THREADS`` (default 4) is passed to
 every session.
 
+The 1.25 GHz grade runs the same stages in ``build/g1250/flow``. Its make
+fragment (``grade/1250/grade.mk``) calls 1.0's targets with the grade's
+folder, ``CORE_PERIOD`` = 800, the patched RTL and ``GRADE_SETTINGS``, a
+settings file that ``flow/settings.tcl`` sources last. The floorplan then
+reads the die, core and pins from 1.0's floorplan DEF (``OUTLINE_DEF``),
+and the tree stage gives the clock gates whose enables come from input
+ports the cell that ``port_gate_master`` names before the tree is built.
+The core period is written into ``core_period.txt`` of each build folder,
+which every stamp hashes.
+
 Sessions and constraints
 ------------------------
 
