@@ -341,4 +341,35 @@ During its last phase (DRC, gate simulation, mutants) the recorded run's 1.0
 sign-off with 8 jobs started beside it, and the machine's used memory, read
 every 10 s, reached 42.9 GB of 47 GB. Two sign-offs of this size beside each
 other therefore leave no margin, and ``make signoff`` runs the three
-releases in turn (``SIGNOFF_BESIDE`` stays off).
+releases in turn (``SIGNOFF_BESIDE`` stays off). The recorded run below measured each sign-off with eight jobs.
+
+Recorded run
+------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=8`` from a
+clean checkout of commit c8f919e with an empty ``build`` folder (a new
+folder under ``/var/cache``), the three releases in turn:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_adapter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpd_adapter_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff-1175: every step passed
+   SIGNOFF PASS dpd_adapter_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   sign-off-1.0: wall 2901 s, peak resident memory 31.7 GB, exit status 0
+   sign-off-1.1: wall 3069 s, peak resident memory 29.7 GB, exit status 0
+   release-1.0-and-1.1: wall 7822 s, peak resident memory 31.4 GB, exit status 0
+   sign-off-2.0: wall 3709 s, peak resident memory 28.3 GB, exit status 0
+   idle/workload 9.0 % (limit 15 %) PASS
+   quarter/workload 29.7 % (limit 40 %) PASS
+   make g1250-checks: every step passed
+   release-2.0: wall 5618 s, peak resident memory 28.4 GB, exit status 0
+   make signoff: every step passed
+   make signoff exit 0 after 13456 s
+
+Every own check of each release passed, the grade's as in the first build
+(SLVT 20.4%, gated 99.3%, the same power figures). The rows of 1.0 and 1.1 in ``runs/signoff.csv`` came out unchanged, and the
+grade's 21 figures equal those of the first full run (setup +7.8 ps, hold
++3.1 ps, 147.53 mW, 83,307 synthesized cells). With eight jobs each sign-off
+peaks at 28 to 32 GB, so two beside each other would not fit in 47 GB.

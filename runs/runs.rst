@@ -177,3 +177,13 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,645
      - ``grade_1250.rst``
+   * - recorded run of 1.0, 1.1 and the 1.25 GHz grade
+     - c8f919e
+     - SIGNOFF PASS for each (28, 29 and 28 checks); every own check passes
+     - +27.0 / +27.0 / +7.8
+     - 0
+     - +6.8 / +6.8 / +3.1 (FF)
+     - as recorded for each
+     - 0 router, 0 judged in the deck
+     - 16,381 / 16,446 / 16,645
+     - ``grade_1250.rst``

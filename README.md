@@ -37,18 +37,19 @@ the period; the run record is `runs/grade_1250.rst`, and
 
 ## Status
 
-**Release 2.0 (1.25 GHz grade) is not declared yet.** Its first full
-sign-off run, `signoff run signoff/dpd_adapter_1250.toml -j 4` on the
-development build of the grade's design files of commit 9301db7, passed 28
-checks and failed only record, because `runs/signoff.csv` had no row of the
-grade before a recorded run (frozen, antenna, rebuilt, levels and faults
-had nothing to judge). Figures: setup +7.8 ps at SS (`coef_ready` into the
-coefficient unit), hold +3.1 ps at FF, shift +355.3/+3.1 ps, clock slew
-23.0 ps, port skew 16.5 ps, IR 2.15% (VDD) and 1.08% (VSS), 147.5 mW,
-update interval 617, die 35,007 um2, mutants 26 of 30 and 16 of 20,
-gatesim 24 of 24. Every own check of the grade passed on that build
-(`make g1250-checks`). The recorded run of all three releases and the
-grade's release run are still to be made (see below).
+**Release 2.0 (1.25 GHz grade), recorded run: SIGNOFF PASS** (28 checks;
+frozen, antenna, rebuilt, levels, faults and record not applicable).
+`make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=8` from a
+clean checkout of c8f919e with `build/` empty signed off 1.0 (SIGNOFF PASS,
+28 checks), then 1.1 on 1.0's final layout (SIGNOFF PASS, 29 checks), then
+2.0, with every own check of each passing, in 13,456 s; the rows of 1.0 and
+1.1 in `runs/signoff.csv` came out unchanged. Figures of 2.0: setup +7.8 ps
+at SS (`coef_ready` into the coefficient unit), hold +3.1 ps at FF, shift
++355.3/+3.1 ps, clock slew 23.0 ps, port skew 16.5 ps, IR 2.15% (VDD) and
+1.08% (VSS), 147.5 mW, update interval 617, die 35,007 um2, mutants 26 of 30
+and 16 of 20, gatesim 24 of 24. Each sign-off peaked at 28 to 32 GB with
+eight jobs, so the three run in turn. Release 2.0 is not declared until its release run, `signoff run signoff/dpd_adapter_1250.toml --release`, has passed. The commits after
+c8f919e change only documents and records.
 
 **Release 1.1 is commit 8854d58.** `signoff run
 signoff/dpd_adapter_eco1.toml --release` on it gave **SIGNOFF PASS** under
@@ -164,9 +165,9 @@ Release 1.0's figures come from its recorded sign-off run on commit 9d37913
 (`runs/signoff_release.rst`), release 1.1's from its release run on commit
 8854d58 of the layout built at 80a7f7d and from the own checks of its
 recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), and release 2.0's
-from the grade's first full sign-off run and own checks on the development
-build of the design files of commit 9301db7 (`runs/grade_1250.rst`),
-unless the source says otherwise.
+from its recorded run on commit c8f919e, whose figures equal those of the
+grade's first full sign-off run (`runs/grade_1250.rst`), unless the source
+says otherwise.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 (800 ps) | Source |
 |---|---|---|---|---|---|
