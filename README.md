@@ -128,9 +128,10 @@ Open, and listed as weaknesses rather than misses:
   group that the equivalence proof cannot pair. Their class meets timing by
   the SLVT gate cell (+22 ps in the flow), and the coefficient port's input
   class is now the grade's worst (+7.8 ps at sign-off).
-* Release 2.0: two sign-off runs beside each other reached 42.9 GB of the
-  machine's 47 GB (the grade's at 21.3 GB alone), so `make signoff` runs the
-  three releases in turn and takes about as long as their sum.
+* Release 2.0: each sign-off run peaks at 28 to 32 GB with eight jobs
+  (21.3 GB with four), and two beside each other reached 42.9 GB of the
+  machine's 47 GB, so `make signoff` runs the three releases in turn, in
+  about 3.7 hours.
 
 * Eight mutants survive in the sign-off's count (6, 12, 17 and 21 over all
   modules; 91, 93, 105 and 109 in control logic), since its bench sees only
