@@ -108,7 +108,8 @@ are unchanged. For a top that takes the grade in place of 1.1:
   again from the grade's netlist.
 * The sign-off of the grade is ``signoff/dpd_adapter_1250.toml`` with the
   locked limits of the grade, and its record is the run record "The 1.25 GHz
-  grade".
+  grade". Its release run (commit 3af0f23) gave SIGNOFF PASS under the
+  release bars.
 
 .. list-table:: Mean clock arrival at the port registers, ps, release 1.1 / 2.0
    :header-rows: 1

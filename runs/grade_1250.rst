@@ -373,3 +373,23 @@ Every own check of each release passed, the grade's as in the first build
 grade's 21 figures equal those of the first full run (setup +7.8 ps, hold
 +3.1 ps, 147.53 mW, 83,307 synthesized cells). With eight jobs each sign-off
 peaks at 28 to 32 GB, so two beside each other would not fit in 47 GB.
+
+Release run
+-----------
+
+``signoff run signoff/dpd_adapter_1250.toml --release -j 8 --out
+build/signoff/g1250_release`` on the build of the recorded run, with the
+checkout moved to commit 3af0f23, which adds the grade's recorded rows to
+``runs/signoff.csv`` and changes documents and records alone. Nothing was
+rebuilt. 3,636 s:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, crossings, lvs, equiv,
+         parasitics, electrical, slack, corners, bench, power, ir, rtl,
+         exceptions, constrained, clocks, sdc, macros, coverage, routing, drc,
+         mutants, gatesim, goals
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS dpd_adapter_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 2.0 is commit 3af0f23. Its figures are those of the recorded run.

@@ -187,3 +187,13 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,381 / 16,446 / 16,645
      - ``grade_1250.rst``
+   * - 1.25 GHz grade, release run
+     - 3af0f23 (build of c8f919e)
+     - SIGNOFF PASS under the release bars, 29 checks, record 23 of 23
+     - +7.8
+     - 0
+     - +3.1 (FF)
+     - as above
+     - as above
+     - 16,645
+     - ``grade_1250.rst``

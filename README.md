@@ -48,8 +48,16 @@ at SS (`coef_ready` into the coefficient unit), hold +3.1 ps at FF, shift
 +355.3/+3.1 ps, clock slew 23.0 ps, port skew 16.5 ps, IR 2.15% (VDD) and
 1.08% (VSS), 147.5 mW, update interval 617, die 35,007 um2, mutants 26 of 30
 and 16 of 20, gatesim 24 of 24. Each sign-off peaked at 28 to 32 GB with
-eight jobs, so the three run in turn. Release 2.0 is not declared until its release run, `signoff run signoff/dpd_adapter_1250.toml --release`, has passed. The commits after
-c8f919e change only documents and records.
+eight jobs, so the three run in turn. The commits after c8f919e change only documents and records.
+
+**Release 2.0 is commit 3af0f23.** `signoff run
+signoff/dpd_adapter_1250.toml --release -j 8` on it gave **SIGNOFF PASS**
+under the release bars: 29 checks passed, among them record (23 of 23
+figures within 2% of `runs/signoff.csv`), in 3,636 s; frozen, antenna,
+rebuilt, levels and faults had nothing to judge. It judged the build of
+the recorded run above, made at c8f919e; 3af0f23 differs from it in
+documents and records alone (the grade's recorded rows among them), and
+nothing was rebuilt. Releases 1.0 and 1.1 stay signed off at 851 ps.
 
 **Release 1.1 is commit 8854d58.** `signoff run
 signoff/dpd_adapter_eco1.toml --release` on it gave **SIGNOFF PASS** under
