@@ -106,6 +106,12 @@ are unchanged. For a top that takes the grade in place of 1.1:
   chains 7 to 15 hold 1,199 and chain 16 on ``ring_clk`` holds 646. The
   flops on each chain are the grade's own, so test patterns are generated
   again from the grade's netlist.
+* Hold inside the block at the fast corner has +3.1 ps in the grade (1.1:
+  +6.8 ps), judged with the block alone and its own extraction. No timing
+  of the block flat inside a top was run. A top that times it flat, with
+  the top's wires and clock entry, should read hold inside the block
+  again, since that margin leaves little room for a different clock slew
+  at the block's pin or a different extraction.
 * The sign-off of the grade is ``signoff/dpd_adapter_1250.toml`` with the
   locked limits of the grade, and its record is the run record "The 1.25 GHz
   grade". Its release run (commit 3af0f23) gave SIGNOFF PASS under the

@@ -328,9 +328,50 @@ of simulated time and is read from the log.
 The power runs use the patched bench at 0.800 ns on the grade's final
 netlist with the typical SPEF (``--period-ns 0.800``). Standard-cell power
 is 26.73 mW at full load, 2.42 mW idle and 7.93 mW at quarter rate. Both
-ratios are a little above 1.1's 8.7% and 29.1%. The grade is a new layout
-with its own tree and repair, and the cause of the difference was not
-analysed.
+ratios are a little above 1.1's 8.7% and 29.1%.
+
+Where the rise lies, read from the group lines of the two recorded runs'
+power logs (1.1's own checks at 851 ps, the grade's at 800 ps; no new power
+run was made for this). The clock period alone scales dynamic power by
+851/800 = 1.064 and leaves leakage as it is:
+
+.. list-table:: Standard-cell power by group, mW, release 1.1 (851 ps) / 2.0 (800 ps)
+   :header-rows: 1
+
+   * - Window
+     - Sequential
+     - Combinational
+     - Clock
+     - Leakage (all three)
+     - Sum
+   * - Full load
+     - 6.361 / 6.623
+     - 6.853 / 7.432
+     - 11.947 / 12.679
+     - 0.335 / 0.359
+     - 25.162 / 26.734
+   * - Idle
+     - 0.368 / 0.378
+     - 0.356 / 0.381
+     - 1.473 / 1.659
+     - 0.437 / 0.467
+     - 2.197 / 2.418
+
+At full load the grade draws 26.73 mW, 0.01 mW under 1.1's figure scaled by
+the period (26.75 mW). Idle it draws 2.42 mW, 0.11 mW over the scaled
+figure (2.31 mW): leakage adds 0.030 mW (the SLVT share rose from 18.3% to
+20.4%), and the clock group's internal power 0.083 mW (0.781 mW against
+0.657 x 1.064 = 0.698 mW); its switching power is within 0.01 mW of the
+scaled figure, and the sequential and combinational dynamic power is
+below it. The idle excess therefore lies in the clock cells that toggle
+while the unit gates are closed, the tree above the gates and the gates
+themselves. The grade's tree differs from 1.1's (4,097 clock buffers against
+4,332, clock slew 23.5 ps against 30.5 ps at the typical corner, from the
+final stages' clock reports), and 100 gates are SLVT cells, whose Liberty
+internal power per clock edge at 5 to 20 ps of slew is 9 to 17% above the
+RVT cell's. Which of the two carries the 0.083 mW was not separated: that
+needs a power report by instance with the idle activity, which was not
+run. Both ratios stay well inside their limits (15% and 40%).
 
 Peak memory
 -----------
