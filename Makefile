@@ -43,8 +43,10 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
+# EARLY_JOBS sets its job count; CI runs it beside the layout stages.
+EARLY_JOBS ?= $(THREADS)
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/early
 
 # PROJECT CHECKS ON THE PLACED DESIGN
 # The floorplan DEF is found beside the placed one unless CHECKS_FLOORPLAN
@@ -62,6 +64,11 @@ check-route: route
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
 # then proved equal to the RTL. Release 1.1 and the 1.25 GHz grade follow.
+# The early constraint check reads only the placed design and the layout
+# stages do not read its results, so the two run beside each other (two
+# jobs, each of whose makes runs its own steps one at a time), with the
+# early check on CI_EARLY_JOBS jobs beside the layout's THREADS.
+CI_EARLY_JOBS ?= 4
 ci:
 	$(MAKE) model
 	$(MAKE) function
@@ -70,12 +77,18 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) checks
 	$(MAKE) scan-check
-	$(MAKE) early
-	$(MAKE) route
-	$(MAKE) check-route
-	$(MAKE) equivalence
+	$(MAKE) -j2 -Orecurse ci-early ci-layout
 	$(MAKE) eco1-ci
 	$(MAKE) g1250-ci
+
+.PHONY: ci-early ci-layout
+ci-early:
+	$(MAKE) -j1 early EARLY_JOBS=$(CI_EARLY_JOBS)
+
+ci-layout:
+	$(MAKE) -j1 route
+	$(MAKE) -j1 check-route
+	$(MAKE) -j1 equivalence
 
 # Release 1.1: the patched copy and its bench, 1.0's own timing ECO and final
 # stage as the start, the ECO stage through routing with its router and
