@@ -139,7 +139,7 @@ g1250-power-ratios: eco1-src
 	  case " $(G1250_POWER_GATES) " in *" $$gate "*) ;; *) echo "g1250-power-ratios: no power model for $$gate"; exit 1;; esac; \
 	done; \
 	echo "g1250-power-ratios: clock gates on $$gates, each with a model"
-	@$(MAKE) --no-print-directory -n power-ratios $(g1250_power_args) | grep -q -- '--period-ns $(G1250_POWER_PERIOD)' \
+	@$(MAKE) --no-print-directory -n power-ratios $(g1250_power_args) | grep -- '--period-ns $(G1250_POWER_PERIOD)' > /dev/null \
 	  || { echo "g1250-power-ratios: the power target does not pass POWER_PERIOD to the script"; exit 1; }
 	@$(MAKE) --no-print-directory power-ratios $(g1250_power_args)
 
