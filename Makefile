@@ -64,16 +64,15 @@ check-route: route
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
 # then proved equal to the RTL. Release 1.1 and the 1.25 GHz grade follow.
-# The early constraint check reads only the placed design and the layout
-# stages do not read its results, so the two run beside each other (two
-# jobs, each of whose makes runs its own steps one at a time), with the
-# early check on CI_EARLY_JOBS jobs beside the layout's THREADS.
+# Two pairs of steps that read nothing of each other run beside each other
+# (two jobs, each of whose makes runs its own steps one at a time): the
+# sign-off command's own groups beside the unit benches and the clock-gate
+# check, and the early constraint check, which reads only the placed design,
+# beside the layout stages, on CI_EARLY_JOBS jobs beside the layout's THREADS.
 CI_EARLY_JOBS ?= 4
 ci:
 	$(MAKE) model
-	$(MAKE) function
-	$(MAKE) unit
-	$(MAKE) gate-check gate-check-mutants
+	$(MAKE) -j2 -Orecurse ci-function ci-benches
 	$(MAKE) xcheck
 	$(MAKE) checks
 	$(MAKE) scan-check
@@ -81,7 +80,14 @@ ci:
 	$(MAKE) eco1-ci
 	$(MAKE) g1250-ci
 
-.PHONY: ci-early ci-layout
+.PHONY: ci-function ci-benches ci-early ci-layout
+ci-function:
+	$(MAKE) -j1 function
+
+ci-benches:
+	$(MAKE) -j1 unit
+	$(MAKE) -j1 gate-check gate-check-mutants
+
 ci-early:
 	$(MAKE) -j1 early EARLY_JOBS=$(CI_EARLY_JOBS)
 
