@@ -43,10 +43,8 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
-# EARLY_JOBS sets its job count; CI runs it beside the layout stages.
-EARLY_JOBS ?= $(THREADS)
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_PLACE_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
 # PROJECT CHECKS ON THE PLACED DESIGN
 # The floorplan DEF is found beside the placed one unless CHECKS_FLOORPLAN
@@ -64,37 +62,22 @@ check-route: route
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
 # then proved equal to the RTL. Release 1.1 and the 1.25 GHz grade follow.
-# Two pairs of steps that read nothing of each other run beside each other
-# (two jobs, each of whose makes runs its own steps one at a time): the
-# sign-off command's own groups beside the unit benches and the clock-gate
-# check, and the early constraint check, which reads only the placed design,
-# beside the layout stages, on CI_EARLY_JOBS jobs beside the layout's THREADS.
-CI_EARLY_JOBS ?= 4
+# The early constraint check runs in CI on the grade's placed design only:
+# both grades read the same constraint files, and 1.0's early check runs in
+# make signoff.
 ci:
 	$(MAKE) model
-	$(MAKE) -j2 -Orecurse ci-function ci-benches
+	$(MAKE) function
+	$(MAKE) unit
+	$(MAKE) gate-check gate-check-mutants
 	$(MAKE) xcheck
 	$(MAKE) checks
 	$(MAKE) scan-check
-	$(MAKE) -j2 -Orecurse ci-early ci-layout
+	$(MAKE) route
+	$(MAKE) check-route
+	$(MAKE) equivalence
 	$(MAKE) eco1-ci
 	$(MAKE) g1250-ci
-
-.PHONY: ci-function ci-benches ci-early ci-layout
-ci-function:
-	$(MAKE) -j1 function
-
-ci-benches:
-	$(MAKE) -j1 unit
-	$(MAKE) -j1 gate-check gate-check-mutants
-
-ci-early:
-	$(MAKE) -j1 early EARLY_JOBS=$(CI_EARLY_JOBS)
-
-ci-layout:
-	$(MAKE) -j1 route
-	$(MAKE) -j1 check-route
-	$(MAKE) -j1 equivalence
 
 # Release 1.1: the patched copy and its bench, 1.0's own timing ECO and final
 # stage as the start, the ECO stage through routing with its router and
@@ -155,6 +138,7 @@ signoff-1175: views
 	$(MAKE) xcheck || failed="$$failed xcheck"; \
 	$(MAKE) xcheck-netlist NETLIST=$(FLOW_DIR)/final/dpd_adapter.v || failed="$$failed xcheck-netlist"; \
 	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) early || failed="$$failed early"; \
 	$(MAKE) scan-check || failed="$$failed scan-check"; \
 	$(MAKE) check-cells || failed="$$failed check-cells"; \
 	$(MAKE) power-ratios || failed="$$failed power-ratios"; \

@@ -45,7 +45,7 @@ g1250-views: g1250-place
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
 g1250-early: g1250-place
-	$(SIGNOFF) run $(G1250_CONFIG) --early $(G1250_FLOW)/place/dpd_adapter.def -j $(EARLY_JOBS) --out $(SIGNOFF_OUT)/g1250_early
+	$(SIGNOFF) run $(G1250_CONFIG) --early $(G1250_FLOW)/place/dpd_adapter.def -j $(THREADS) --out $(SIGNOFF_OUT)/g1250_early
 
 # ROUTED LAYOUT CHECK
 g1250-check-route: g1250-route
@@ -60,19 +60,11 @@ g1250-equivalence:
 # CONTINUOUS INTEGRATION
 # The grade's flow through detailed routing with its router and slack
 # check, its early check and the proof of its last netlist.
-# As for 1.0, the early check runs beside the layout stages after placement.
 g1250-ci:
-	$(MAKE) g1250-place
-	$(MAKE) -j2 -Orecurse g1250-ci-early g1250-ci-layout
-
-.PHONY: g1250-ci-early g1250-ci-layout
-g1250-ci-early:
-	$(MAKE) -j1 g1250-early EARLY_JOBS=$(CI_EARLY_JOBS)
-
-g1250-ci-layout:
-	$(MAKE) -j1 g1250-route
-	$(MAKE) -j1 g1250-check-route
-	$(MAKE) -j1 g1250-equivalence
+	$(MAKE) g1250-early
+	$(MAKE) g1250-route
+	$(MAKE) g1250-check-route
+	$(MAKE) g1250-equivalence
 
 # PATH CLASSES
 # Setup endpoints below a slack limit, grouped by the register groups at
