@@ -2,10 +2,12 @@ Continuous integration time
 ===========================
 
 CI runs ``.ci/run`` on a clean checkout with an empty home folder: it
-installs what the checks use and then calls ``make ci THREADS=8``. We
-measured its wall time on fresh clones with the same environment that CI
-gives (``env -i`` with the tool paths only, ``CI=true``), with no ``build``
-link, so every stage started empty.
+installs what the checks use and then calls ``make ci THREADS=8``. Its
+wall time was measured on fresh clones with no ``build`` link, so every
+stage started empty: up to f151f0b with the environment that CI gives
+(``env -i`` with the tool paths only, ``CI=true``), and from the second row
+of d1a7c0e on in the machine's own environment with an empty home folder.
+The row marked "CI's own run" is CI's report of a submission.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +41,31 @@ link, so every stage started empty.
      - 1,573 s (26.2 min)
      - pass
      - the grade's first full sign-off run ran beside it, with 4 threads
+   * - d1a7c0e (release 2.0 declared)
+     - stopped after 1,828 s
+     - fail
+     - CI's own run: the grade's routing stage could not write its DEF,
+       since the machine's disk was full ("No space left on device").
+       Build folders of earlier development runs had filled it; they were
+       deleted, which left 82 GB free
+   * - d1a7c0e
+     - 1,859 s (31.0 min)
+     - pass
+     - nothing ran beside it
+   * - c4544b3 (both early checks beside their layout stages, four jobs)
+     - 1,800 s (30.0 min)
+     - pass
+     - nothing ran beside it
+   * - 6ba0e07 (as c4544b3, and the sign-off command's groups beside the
+       unit benches and the clock-gate check)
+     - 1,850 s (30.8 min)
+     - pass
+     - nothing ran beside it
+   * - 6d85780 (steps in turn again; 1.0's early check moved to
+       ``make signoff``)
+     - 1,593 s (26.6 min)
+     - pass
+     - nothing ran beside it
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
@@ -80,3 +107,31 @@ the shift-mode check 8 s in the development build), the router and slack
 check and the equivalence proof of its final or routed netlist (35 s). The
 run of f151f0b took 397 s longer than that of 80a7f7d and stays within the
 30-minute aim, so nothing was moved out of CI.
+
+The run of d1a7c0e went 59 s over the aim with nothing beside it. From the
+times of its build files: the sign-off command's groups 401 s (mutants
+272 s), the unit benches 137 s, the clock-gate check and its mutant cases
+81 s, the reset check on the RTL, 1.0's synthesis to placement and the
+placed-design checks 28 s,
+1.0's early constraint check 235 s, 1.0's tree, routing, router check and
+proof 153 s, release 1.1's steps 288 s, the grade's synthesis and placement
+44 s, its early check 271 s, and its tree, routing, router check and proof
+222 s. The grade's tree and routing took 72 and 85 s there, against 46 and
+54 s in the development build; why the layout steps ran slower than in
+that build was not traced.
+
+Two runs set steps beside each other first. With both early checks on four
+jobs beside their layout stages (c4544b3), the grade's early check took
+348 s instead of 271 s, and the run 1,800 s. With the
+sign-off command's groups beside the unit benches as well (6ba0e07), the
+groups took 556 s instead of 401 s, and the run 1,850 s. Each of those
+steps runs several jobs of its own (the early check on four jobs alone took
+401 s, at about two cores), so beside another step they lose what the
+other gains. The steps therefore run in turn again, and one step moved out
+of CI: 1.0's early check, which now runs in ``make signoff`` among 1.0's own
+checks. The grade's early check stays in CI and reads the same constraint
+files, with the core period variable at 800 ps instead of 851; 1.0's placed
+design is frozen, and the full sign-off runs of 1.0 and 1.1 judge the
+constraints on the routed layouts. The run of 6d85780 took 1,593 s
+(mutants 390 s in it), within the 30-minute aim.
+

@@ -48,7 +48,8 @@ at SS (`coef_ready` into the coefficient unit), hold +3.1 ps at FF, shift
 +355.3/+3.1 ps, clock slew 23.0 ps, port skew 16.5 ps, IR 2.15% (VDD) and
 1.08% (VSS), 147.5 mW, update interval 617, die 35,007 um2, mutants 26 of 30
 and 16 of 20, gatesim 24 of 24. Each sign-off peaked at 28 to 32 GB with
-eight jobs, so the three run in turn. The commits after c8f919e change only documents and records.
+eight jobs, so the three run in turn. The commits from c8f919e to 3af0f23
+change only documents and records.
 
 **Release 2.0 is commit 3af0f23.** `signoff run
 signoff/dpd_adapter_1250.toml --release -j 8` on it gave **SIGNOFF PASS**
@@ -58,6 +59,11 @@ rebuilt, levels and faults had nothing to judge. It judged the build of
 the recorded run above, made at c8f919e; 3af0f23 differs from it in
 documents and records alone (the grade's recorded rows among them), and
 nothing was rebuilt. Releases 1.0 and 1.1 stay signed off at 851 ps.
+The commits after 3af0f23 change documents and records, the order of CI's
+steps (1.0's early constraint check moved from CI into `make signoff`), the
+unit check of the layout-report script and the way one grade check reads a
+command's output; no design file, constraint, layout script or sign-off
+configuration changed, and nothing was run again for the figures.
 
 **Release 1.1 is commit 8854d58.** `signoff run
 signoff/dpd_adapter_eco1.toml --release` on it gave **SIGNOFF PASS** under
@@ -126,7 +132,7 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 | Four-state reset check, scan shift check | pass on the RTL and the netlists |
 | Power ratios | pass: idle 8.7%, quarter rate 29.1% (`runs/power.rst`) |
 | Release 1.1 (ECO) | signed off; spec, patches, ECO stage, views, own checks (`runs/eco1.rst`) |
-| CI | 1,176 s on a clean checkout of 80a7f7d (`runs/ci.rst`) |
+| CI | 1,593 s on a clean checkout of 6d85780 (`runs/ci.rst`) |
 
 Open, and listed as weaknesses rather than misses:
 
@@ -208,15 +214,18 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs the model checks, the sign-off command's lock, design, bench,
 coverage and mutant groups, the unit benches, the clock-gate check and its
-mutant cases, the flow at full size as far as it goes, the equivalence check of the last netlist against the RTL, the early
-constraint check on the placed design and the floorplan check. For release
+mutant cases, the reset and scan checks, the flow at full size through
+detailed routing with its router and slack check, the floorplan check and
+the equivalence check of the routed netlist against the RTL. For release
 1.1 it then applies the patches, runs the patched bench and the skip-count
 unit bench, builds 1.0's final database, runs the ECO stage through routing
 with its router and slack check, and proves the ECO netlist equal to the
 patched RTL (`make eco1-ci`). Last, for release 2.0, it runs the grade's
 early check, flow through detailed routing, router and slack check and
-equivalence proof (`make g1250-ci`; 1,573 s in all on f151f0b,
-`runs/ci.rst`). `CORE_PERIOD` (default 851) sets the core period in ps that
+equivalence proof (`make g1250-ci`). The run of 6d85780 took 1,593 s in
+all (`runs/ci.rst`). 1.0's early constraint check runs in `make signoff`
+(`make early` alone), since the grade's early check in CI reads the same
+constraint files. `CORE_PERIOD` (default 851) sets the core period in ps that
 the constraints read; the grade's targets set 800. Other targets:
 
 | Target | What it does |
@@ -240,7 +249,7 @@ the constraints read; the grade's targets set 800. Other targets:
 | `make g1250-early`, `g1250-check-route`, `g1250-equivalence` | the grade's early constraint check, router and slack check, and the proof of its last netlist against the patched RTL |
 | `make g1250-checks` | the grade's own checks: floorplan against the released one and the area budget, scan shift, reset check, cells, power ratios at 800 ps, layout reports, pin map, views against 1.1's LEF, with their planted faults |
 | `make g1250-path-classes` | setup path classes of 1.1's layout at 851 and 800 ps and of the grade's at 800 ps |
-| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks for 1.0, then 1.1, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all three |
+| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks (1.0's early constraint check among them) for 1.0, then 1.1, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all three |
 
 `build/` is a plain folder in a clean checkout. `THREADS` (default 4) pins the
 thread count of every tool run.
