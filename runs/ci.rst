@@ -66,6 +66,10 @@ The row marked "CI's own run" is CI's report of a submission.
      - 1,593 s (26.6 min)
      - pass
      - nothing ran beside it
+   * - cdd05c4 (records only after 6d85780)
+     - 1,589 s (26.5 min)
+     - pass
+     - nothing ran beside it
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
