@@ -11,6 +11,7 @@ export CORE_PERIOD
 SIGNOFF ?= signoff
 CONFIG := signoff/dpd_adapter.toml
 ECO1_CONFIG := signoff/dpd_adapter_eco1.toml
+SPARE_CONFIG := signoff/dpd_adapter_spare.toml
 SIGNOFF_OUT := build/signoff
 
 .DEFAULT_GOAL := all
@@ -28,9 +29,10 @@ include doc/doc.mk
 include tests/views/views.mk
 include tests/gates/gates.mk
 include eco/eco1/eco.mk
+include eco/spare/spare.mk
 include grade/1250/grade.mk
 
-.PHONY: all unit function early checks check-route ci eco1-ci signoff signoff-1175 picture congestion-map route-probe
+.PHONY: all unit function early checks check-route ci eco1-ci spare-ci signoff signoff-1175 spare-signoff picture congestion-map route-probe
 
 all: views
 
@@ -61,7 +63,8 @@ check-route: route
 
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
-# then proved equal to the RTL. Release 1.1 and the 1.25 GHz grade follow.
+# then proved equal to the RTL. Releases 1.1 and 1.2 and the 1.25 GHz grade
+# follow.
 # The early constraint check runs in CI on the grade's placed design only:
 # both grades read the same constraint files, and 1.0's early check runs in
 # make signoff.
@@ -77,6 +80,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) equivalence
 	$(MAKE) eco1-ci
+	$(MAKE) spare-ci
 	$(MAKE) g1250-ci
 
 # Release 1.1: the patched copy and its bench, 1.0's own timing ECO and final
@@ -91,14 +95,24 @@ eco1-ci:
 	$(MAKE) eco1-check-route
 	$(MAKE) eco1-equivalence
 
+# Release 1.2: the spare stage through routing with its router, slack and
+# delta check, the spare list against the final DEF, and the proof of the
+# spare netlist against the patched RTL.
+spare-ci:
+	$(MAKE) spare-final
+	$(MAKE) spare-check-route
+	$(MAKE) spare-list-check
+	$(MAKE) spare-equivalence
+
 # FULL SIGN-OFF
-# Release 1.0 and then 1.1, the ECO on 1.0's final layout, and release 2.0,
-# the 1.25 GHz grade. Each runs even if one before it failed, and the target
+# The 1.175 GHz line, releases 1.0, 1.1 (the ECO on 1.0's final layout) and
+# 1.2 (spare cells on 1.1's final layout), and then release 2.0, the
+# 1.25 GHz grade. Each runs even if one before it failed, and the target
 # fails at the end if any did. The wall time and the peak memory of each part
-# and of each sign-off run go to build/signoff/usage.txt. 1.1 starts from
-# 1.0's final layout, so those two run in turn. The grade runs after them,
-# or with SIGNOFF_BESIDE=1 beside them, which needs the sum of the measured
-# peaks (run record of the 1.25 GHz grade); its log then goes to
+# and of each sign-off run go to build/signoff/usage.txt. Each release of the
+# line starts from the one before, so they run in turn. The grade runs after
+# them, or with SIGNOFF_BESIDE=1 beside them, which needs the sum of the
+# measured peaks (run record of the 1.25 GHz grade); its log then goes to
 # build/signoff/release-2.0.log. The floorplan of 1.0 and the patched copy,
 # which both parts read, are made first.
 SIGNOFF_THREADS ?= 4
@@ -114,7 +128,7 @@ signoff:
 ifeq ($(SIGNOFF_BESIDE),1)
 	@failed=""; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff > $(SIGNOFF_OUT)/release-2.0.log 2>&1 & grade=$$!; \
-	$(call measure,release-1.0-and-1.1) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-and-1.1"; \
+	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2"; \
 	wait $$grade || failed="$$failed 2.0"; \
 	tail -n 40 $(SIGNOFF_OUT)/release-2.0.log; \
 	cat $(SIGNOFF_USAGE); \
@@ -122,7 +136,7 @@ ifeq ($(SIGNOFF_BESIDE),1)
 	echo "make signoff: every step passed"
 else
 	@failed=""; \
-	$(call measure,release-1.0-and-1.1) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-and-1.1"; \
+	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2"; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.0"; \
 	cat $(SIGNOFF_USAGE); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -130,7 +144,8 @@ else
 endif
 
 # Every stage of 1.0 to the hand-off views, the sign-off command and the
-# project's own checks on the final layout; then the same for release 1.1.
+# project's own checks on the final layout; then the same for releases 1.1
+# and 1.2.
 signoff-1175: views
 	@failed=""; \
 	$(call measure,sign-off-1.0) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -151,8 +166,21 @@ signoff-1175: views
 	$(MAKE) eco1-equivalence || failed="$$failed eco1-equivalence"; \
 	$(MAKE) eco1-bench eco1-unit eco1-bench-faults || failed="$$failed eco1-bench"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	$(call measure,release-1.2) $(MAKE) --no-print-directory spare-signoff || failed="$$failed 1.2"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1175: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-1175: every step passed"
+
+# Release 1.2 alone, on a build that holds 1.1's final layout: the spare
+# stages to the hand-off views, the sign-off command, the proof and the own
+# checks.
+spare-signoff: eco1-src
+	@failed=""; \
+	$(MAKE) spare-views || failed="$$failed spare-layout"; \
+	$(call measure,sign-off-1.2) $(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed spare-sign-off"; \
+	$(MAKE) spare-equivalence || failed="$$failed spare-equivalence"; \
+	$(MAKE) spare-checks || failed="$$failed spare-checks"; \
+	if [ -n "$$failed" ]; then echo "make spare-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make spare-signoff: every step passed"
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the latest layout and reduced in size.
