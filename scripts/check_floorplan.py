@@ -12,6 +12,7 @@ PORT_SIDES = [("cap*", "west"), ("coef*", "east"), ("ring*", "north"), ("clk", "
               ("scan*", "south")]
 SIGNAL_TOP = 7
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+TIE_OUTPUTS = {("TIELO", "L"), ("TIEHI", "H")}
 ROLE_PATTERNS = ["capture_band_pattern", "threshold_band_pattern", "bank_band_pattern", "bank_lane_pattern", "bank_local_pattern"]
 
 
@@ -341,7 +342,7 @@ def layers(report, placed, settings):
                 + (f"; {len(problems)} problems, such as {problems[0]}" if problems else ""))
 
 
-def scan(report, placed, settings):
+def scan(report, placed, settings, spare=None):
     components, nets = placed["components"], placed["nets"]
     loads = collections.defaultdict(list)
     driven = {}
@@ -386,6 +387,8 @@ def scan(report, placed, settings):
     core_chains, ring_chains = int(settings["core_chains"]), int(settings["ring_chains"])
     first_stage = settings["sync_first_stage"]
     flops = {name for name, one in components.items() if one["master"].startswith("SDFH")}
+    spares = sorted(name for name in flops if spare and fnmatch.fnmatchcase(name, spare))
+    flops -= set(spares)
     plain = [name for name, one in components.items() if re.match(r"DFF|DFFH|DFFL", one["master"])]
     chains, problems = [], []
     for index in range(core_chains + ring_chains):
@@ -423,8 +426,27 @@ def scan(report, placed, settings):
             problems.append(f"chain {index} holds {len(wrong)} flops not on {wanted}, such as {wrong[0]}")
         if chain and fnmatch.fnmatchcase(chain[-1], first_stage):
             problems.append(f"chain {index} ends on the synchronizer first stage {chain[-1]}")
-    report.item(not problems, "scan", f"{len(chains)} chains ({core_chains} on clk, {ring_chains} on ring_clk), lengths {' '.join(map(str, lengths))}"
-                + (f"; {len(problems)} problems, such as {problems[0]}" if problems else ""))
+    # Spare flops stay off the chains, with D, SI and SE on a tie cell's net.
+    spare_text, spare_problems = "", []
+    if spare:
+        ties = {net for net, terms in nets.items()
+                if any((components.get(inst, {}).get("master", "")[:5], pin) in TIE_OUTPUTS for inst, pin in terms)}
+        for name in spares:
+            if name in stitched:
+                spare_problems.append(f"{name} is on a chain")
+            for pin in ("D", "SI", "SE"):
+                net = driven.get((name, pin))
+                if net is None:
+                    spare_problems.append(f"{name} {pin} is on no net")
+                elif net not in ties:
+                    spare_problems.append(f"{name} {pin} is on {net}, which no tie cell drives")
+        if not spares:
+            spare_problems.append(f"no scan flop matches {spare}")
+        failing = {problem.split()[0] for problem in spare_problems} & set(spares)
+        spare_text = (f"; {len(spares)} spare flops ({spare}) apart from the chains, {len(spares) - len(failing)} pass"
+                      + (f", {len(spare_problems)} spare problems: {'; '.join(spare_problems[:3])}" if spare_problems else ""))
+    report.item(not problems and not spare_problems, "scan", f"{len(chains)} chains ({core_chains} on clk, {ring_chains} on ring_clk), lengths {' '.join(map(str, lengths))}"
+                + spare_text + (f"; {len(problems)} problems, such as {problems[0]}" if problems else ""))
 
 
 def released(report, start, reference, reference_path):
@@ -462,6 +484,7 @@ def main():
     parser.add_argument("--area", help="cell usage report of the synthesis run")
     parser.add_argument("--area-reference", help="cell usage report that the standard-cell area is held to")
     parser.add_argument("--area-budget", type=float, help="growth of the standard-cell area allowed over the reference, in percent")
+    parser.add_argument("--spare", metavar="PATTERN", help="scan flops whose names match are spare cells, held off the chains with their inputs tied")
     args = parser.parse_args()
     args.settings = args.settings or ["flow/settings.tcl"]
 
@@ -506,7 +529,7 @@ def main():
         pin_sides(report, placed)
         macros(report, placed, masters, lefs, settings)
         layers(report, placed, settings)
-        scan(report, placed, settings)
+        scan(report, placed, settings, args.spare)
         if args.released:
             released(report, *outlines, args.released)
         if area_files:

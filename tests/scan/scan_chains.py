@@ -208,6 +208,7 @@ def main():
     parser.add_argument("--ring-chains", type=int, default=1, help="the last chains, on ring_clk")
     parser.add_argument("--sync-first-stage", default="*.stage1*")
     parser.add_argument("--stitch-log", help="log with the stitcher's 'SCAN chain lengths:' line")
+    parser.add_argument("--spare", help="name pattern of spare flops, which must be on no chain")
     parser.add_argument("--hex", required=True, help="chain table for the bench")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -266,6 +267,13 @@ def main():
 
     # COVERAGE
     loose = sorted(flops - set(owner))
+    spare = []
+    if args.spare:
+        spare = [name for name in loose if fnmatch.fnmatchcase(name, args.spare)]
+        loose = [name for name in loose if not fnmatch.fnmatchcase(name, args.spare)]
+        for name, chain in sorted(owner.items()):
+            if fnmatch.fnmatchcase(name, args.spare):
+                errors.append(f"spare flop {name} is on chain {chain}")
     if loose:
         errors.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
 
@@ -298,6 +306,8 @@ def main():
             handle.write(f"{(invert << 31) | length:08x}\n")
     with open(args.report, "w") as handle:
         handle.write(f"netlist {args.netlist}: {len(flops)} scan flops\n")
+        if args.spare:
+            handle.write(f"spare flops ({args.spare}) on no chain: {len(spare)}\n")
         handle.write("chain  length  inverted  first flop -> last flop\n")
         for chain, entry in enumerate(table):
             if entry:
@@ -313,7 +323,8 @@ def main():
     if errors:
         sys.exit(1)
     lengths = " ".join(str(entry[0]) for entry in table)
-    print(f"scan-check: {len(flops)} scan flops in {args.chains} chains of {lengths}")
+    apart = f", {len(spare)} spare flops on no chain" if args.spare else ""
+    print(f"scan-check: {len(flops)} scan flops in {args.chains} chains of {lengths}{apart}")
 
 
 if __name__ == "__main__":
