@@ -139,7 +139,7 @@ spare-equivalence: $(SPARE_FINAL_DB) $(ECO1_NETLIST)
 # is read as it stands.
 SPARE_CHECKS := $(SPARE_DIR)/checks
 SPARE_CELLS_PER_GROUP := 15
-spare_as_eco1 = ECO1_FLOW=$(SPARE_FLOW) ECO1_CHECKS=$(SPARE_CHECKS) ECO1_STITCH_LOG=$(ECO1_FLOW)/eco/eco.log \
+spare_as_eco1 = FLOW_DIR=$(SPARE_FLOW) ECO1_FLOW=$(SPARE_FLOW) ECO1_CHECKS=$(SPARE_CHECKS) ECO1_STITCH_LOG=$(ECO1_FLOW)/eco/eco.log \
 	ECO1_REFERENCE_LEF=$(ECO1_FLOW)/final/dpd_adapter.lef
 
 .PHONY: spare-checks spare-netlist-check spare-scan-check spare-scan-fault spare-check-cells spare-power-ratios \
