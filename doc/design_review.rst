@@ -245,3 +245,91 @@ under useful skew was not quantified.
      - 1.0 and 1.1 run in turn, and the grade after them or, once both peaks
        are measured, beside them.
      - wall time and peak memory in the run record of the grade
+
+Release 1.2: spare cells
+------------------------
+
+The plan's section on spare cells was reviewed in the same way before the
+spare stage was written, from the requirements, the plan, the released
+project's scripts and records, the kit's cell library and the sign-off
+command's documentation, by reading only. The group size and count, the
+gated share, CI's time, and timing, IR, power and the LEF were found sound
+by that reading, since no functional net changes. Whether the equivalence
+checks pair registers that have no fanout could not be settled by reading,
+so the two-group trial ran them first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The final fill puts decaps in every gap of four sites or more, so
+       fillers cover only the last one to three sites. With fillers alone
+       taken out and decaps kept, no free run holds an ``INVx2`` (4 sites),
+       let alone an ``SDFHx1`` (25).
+     - serious
+     - The stage counts fillers and decaps in a group's box as free, takes
+       out those under the new cells, and the final stage fills again.
+     - the stage's placement (every group placed, 0 cells moved by the
+       placer's check) and the frozen check, which leaves fill out of its
+       figures
+   * - P2
+     - With RVT logic cells and ties, which the flow loads no Liberty for,
+       the ties would not be constants and the spare flops' D, SI and SE
+       would be unconstrained endpoints, failing the flow check in CI.
+     - serious
+     - Logic cells, ties and flops are LVT; the gate is the design's RVT
+       ``ICGx1``.
+     - the flow check's unconstrained-endpoint item on 1.2's final stage
+       (``make spare-checks``)
+   * - P3
+     - Spare flops with their clocks tied low are unclocked register pins,
+       which the sign-off's constrained check fails in both modes at every
+       corner.
+     - serious
+     - The flops are clocked through the group's gate, whose clock joins a
+       leaf net of the tree. The clock tree is not kept in the frozen check,
+       and the leaf nets count into the bound on rerouted nets. A two-group
+       trial ran the constraint, equivalence, frozen and LVS checks first.
+     - the trial's ``--only`` runs and the sign-off's constrained and
+       clocks checks on 1.2
+   * - P4
+     - The floorplan check reports every scan flop on no chain, so the spare
+       flops fail it; the reset check's probe could not tell a spare gate
+       from the design's own.
+     - serious
+     - The floorplan check and the scan trace count spare flops apart and
+       pass them only off every chain with D, SI and SE on a tie. The reset
+       check exempts a spare gate only where its gated clock drives spare
+       flops alone, and holds any other spare gate to the rule.
+     - ``make spare-floorplan-check`` and ``spare-xcheck-netlist``, each
+       with its planted fault (a spare flop's D on ``cap0_tvalid``, a
+       functional flop clocked by a spare gate), and ``spare-scan-fault``
+   * - P5
+     - Four releases in ``make signoff`` take about 4.8 hours, so one
+       re-run of 1.2's sign-off would push a session past its limit.
+     - serious
+     - ``make signoff-1175`` runs the 1.175 GHz line alone and ``make
+       spare-signoff`` runs 1.2's part alone on an existing build.
+     - wall time and peak memory of each part in 1.2's run record
+   * - P6
+     - A cap of 16 loads on each tie would not serve a group's 29 low
+       inputs with one tie.
+     - minor
+     - One ``TIELOx1`` drives the group's 29 low inputs inside its box. The
+       Liberty and the constraints set no fanout or load limit on it.
+     - the sign-off's electrical check
+   * - P7
+     - A spare flop linked into chains 0 to 6 makes one of 1,201 flops
+       against 1,199. A spare flop behind a gated leaf clocks only while
+       that leaf's functional gate is enabled.
+     - minor
+     - A later fix links into chains 7 to 15 and notes the inversion, and
+       moves the group gate's clock to an ungated net where needed. The
+       spare list names each group's leaf and whether it is gated.
+     - the later fix's own scan check and review; the spare list

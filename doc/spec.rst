@@ -740,6 +740,57 @@ registers' mean clock arrival. In 2.0 these gates use the SLVT clock-gating
 cell, whose setup time is about 20 ps shorter than that of the RVT cell that
 the RTL instantiates. Every other gate keeps the RVT cell.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 is release 1.1 with groups of spare cells in free sites of its
+routed layout, so that a fix after first silicon can change metal and via
+masks alone. The function, the RTL, every 1.1 cell and the abstract are
+those of 1.1. Every group holds the same 15 cells:
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Connections
+   * - ``INVx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - inputs low, outputs open
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx4``
+     - 1 each
+     - inputs low, outputs open
+   * - ``SDFHx1``
+     - 2
+     - D, SI and SE low, clock from the group's gate, QN open
+   * - ``ICGx1`` (RVT, the design's gate cell)
+     - 1
+     - enable and test enable low, clock on a leaf net of the tree
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the low tie drives the group's 29 low inputs; the high tie drives
+       a net of its own with no load
+
+The logic cells and flops are LVT, as the design's logic is. A group is
+named ``spare_gNN`` and its cells ``spare_gNN_<cell>``, its nets
+``spare_gNN_lo``, ``spare_gNN_hi`` and ``spare_gNN_gclk``.
+
+Group points lie on a 20 um grid centred on the core. A point on a macro or
+its halo moves to the nearest point in the standard-cell rows, and is
+dropped when another group's point lies within 10 um. A group takes the free
+sites nearest its point within a box of 8 x 4 um, grown in steps up to four
+times that size where the rows are too full for the flops. Fillers and
+decaps count as free there and are taken out from under the new cells. The
+gate's clock joins the nearest leaf net of ``ring_clk`` where the ring node's
+cells lead the group's region, and of ``clk`` elsewhere. Such a leaf can lie
+behind a functional clock gate.
+
+The spare flops hold no state that the function uses and are on no scan
+chain. With the gate's enable low they never toggle, while every register
+clock pin still has a clock. The floorplan check counts them apart from the
+chains, and the reset check exempts a spare gate from its held-open rule
+only where it drives spare flops alone.
+
 Structure
 ---------
 
