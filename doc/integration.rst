@@ -169,6 +169,52 @@ The arrivals are sign-off figures ``clock_arrival_<clock>_func_<corner>_ns``
 of 1.1's release run and of the grade's first full sign-off run, and the
 arcs come from the view checks of the same layouts.
 
+Release 1.2, spare cells
+------------------------
+
+Release 1.2 is release 1.1 with 72 groups of spare cells in free sites of
+1.1's routed layout (specification, section "Spare cells (release 1.2)").
+The chip takes it in place of 1.1:
+
+* The abstract is unchanged. The LEF of 1.2 equals 1.1's byte for byte,
+  which ``make spare-check-views`` compares, and the outline, the pins, the
+  straps and every 1.1 cell stay where they were.
+* The base layers of the masks are 1.2's. Its GDS replaces 1.1's, and
+  ``make spare-views`` writes the netlist (with the spare cells), SPEF,
+  Liberty and SDC into ``build/spare/flow/views/``. The port arcs of the
+  Liberty views are within 0.2 ps of 1.1's at every corner (view checks of
+  both layouts).
+* The function, the registers and the scan chains are 1.1's. The 144 spare
+  flops are on no chain.
+* The spare list (Macquarie-DPD spare cells) gives each group's place, the
+  unit region it serves, its cells and its clock leaf. ``make spare-list``
+  writes it from the final DEF and ``make spare-list-check`` fails when it
+  no longer matches.
+* The sign-off of 1.2 is ``signoff/dpd_adapter_spare.toml``, with the locked
+  limits of the block and a frozen comparison with 1.1's final layout. Its
+  record is the run record "Release 1.2: spare cells".
+
+A metal-only fix uses a group as follows:
+
+* A logic input is lifted off ``spare_gNN_lo`` and joined to the fix's net.
+  A constant 1 is taken from ``spare_gNN_hi``. Unused inputs stay on the low
+  tie.
+* A spare flop sees clock edges once the group's gate is enabled, by moving
+  the gate's ``ENA`` from the low tie to ``spare_gNN_hi`` or to an enable,
+  and its ``D`` joins the fix's net. In 71 groups the gate's clock leaf lies
+  behind a functional clock gate (the list names it), so the flop sees edges
+  only while that gate is open. Where the fix needs edges at other times,
+  the gate's ``CLK`` is moved to an ungated leaf
+  (``clknet_leaf_*_clk_quadrant*`` on ``clk``, ``clknet_leaf_*_ring_clk`` on
+  ``ring_clk``).
+* A flop that holds state is linked into one of chains 7 to 15, which hold
+  1,199 flops, so that every chain stays within one flop of the others. The
+  ``SDFHx1`` has only ``QN``, so the link flips that chain's inversion, and
+  the test patterns are generated again.
+* The fix's sign-off keeps the base layers (the same cells in the same
+  places, fill included), the placement, the pins and the outline against
+  1.2's final layout.
+
 Views
 -----
 

@@ -786,8 +786,8 @@ cells lead the group's region, and of ``clk`` elsewhere. Such a leaf can lie
 behind a functional clock gate.
 
 The spare flops hold no state that the function uses and are on no scan
-chain. With the gate's enable low they never toggle, while every register
-clock pin still has a clock. The floorplan check counts them apart from the
+chain. With the gate's enable low they never toggle, and a fix that takes
+one finds its clock already in place. The floorplan check counts them apart from the
 chains, and the reset check exempts a spare gate from its held-open rule
 only where it drives spare flops alone.
 

@@ -70,6 +70,15 @@ The row marked "CI's own run" is CI's report of a submission.
      - 1,589 s (26.5 min)
      - pass
      - nothing ran beside it
+   * - cad7e08 (records only after cdd05c4)
+     - 1,610 s (26.8 min)
+     - pass
+     - CI's own run
+   * - f597172 (release 1.2 steps added)
+     - 1,836 s (30.6 min)
+     - pass
+     - the first full sign-off run of 1.2 (four jobs) and the recorded run
+       of the 1.175 GHz line (eight threads) ran beside it
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
@@ -139,3 +148,12 @@ design is frozen, and the full sign-off runs of 1.0 and 1.1 judge the
 constraints on the routed layouts. The run of 6d85780 took 1,593 s
 (mutants 390 s in it), within the 30-minute aim.
 
+Release 1.2 adds ``make spare-ci`` after ``eco1-ci``: the spare placement
+and routing stages on 1.1's final database (1 and 22 s in the run of
+f597172), 1.0's final stage and shift check on them (24 and 8 s), the
+stage's router, slack and delta check (5 s), the spare list against the
+final DEF (3 s) and the proof of the spare netlist against the patched RTL
+(48 s), about two minutes in all. The run of f597172 took 1,836 s with two
+long runs beside it, 36 s over the aim; without them it is expected near
+1,590 s plus those two minutes, within the aim. Nothing was moved out of
+CI.

@@ -197,3 +197,44 @@ in ``func`` mode unless the stage says otherwise.
      - as above
      - 16,645
      - ``grade_1250.rst``
+   * - release 1.2, first spare placement (fixed 8 x 4 um box)
+     - working tree before 0ed98db
+     - placement stage stops: 97 cells of seven groups find no free run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spare.rst``
+   * - release 1.2, first full stage (leaf wires taken off)
+     - working tree before 0ed98db
+     - routing stage, flow timing
+     - +19.24 (flow)
+     - 0
+     - +6.68 (flow)
+     - incremental
+     - 0 router
+     -
+     - ``spare.rst``
+   * - release 1.2, two-group trial, nine ``--only`` checks
+     - trial layout of 0ed98db's stages
+     - constrained, clocks, equiv, rtl, frozen, electrical, lvs, structure,
+       placement pass
+     -
+     -
+     -
+     - incremental
+     - 0 router
+     -
+     - ``spare.rst``
+   * - release 1.2, first full sign-off
+     - development build of bb33708
+     - 29 checks pass; record fails (no recorded row yet)
+     - +27.5
+     - 0
+     - +6.1 (FF)
+     - incremental
+     - 0 router, 0 judged in the deck
+     - 16,599
+     - ``spare.rst``

@@ -35,7 +35,26 @@ clock-gating cell on the gates whose enables come from input ports closed
 the period; the run record is `runs/grade_1250.rst`, and
 `runs/layout_1250.png` is its routed layout.
 
+Release 1.2 is release 1.1 with 72 groups of spare cells (1,080 cells,
+152 um2) in free sites of 1.1's routed layout, for fixes after first silicon
+that change only metal and vias. Every 1.1 cell, net route apart from the
+spare connections, pin and strap stays, and the LEF is 1.1's. The stages
+are in `eco/spare/`, the run record is `runs/spare.rst`, the list for
+integration is `doc/spare_cells.rst`, and `runs/spare_groups.png` shows the
+groups over the layout.
+
 ## Status
+
+**Release 1.2 (spare cells): not yet signed off.** The first full sign-off
+run of `signoff/dpd_adapter_spare.toml` (development build of bb33708, whose
+design files the later commits keep) passed 29 checks, frozen and goals
+among them; record failed only because `runs/signoff.csv` has no row of 1.2
+before a recorded run. Every own check of 1.2 passed (`make spare-checks`),
+and its netlist is proved equal to the patched RTL. Figures: setup +27.5 ps
+at SS, hold +6.1 ps at FF (1.1: +27.0 and +6.8), shift +395.0/+6.1 ps,
+clock slew 31.2 ps, port skew 17.6 ps, IR 1.64%, 142.26 mW, frozen check
+0 cells moved, removed or resized, 1,080 added, 392 nets rerouted (bound
+504). The recorded run of the 1.175 GHz line and the release run are open.
 
 **Release 2.0 (1.25 GHz grade), recorded run: SIGNOFF PASS** (28 checks;
 frozen, antenna, rebuilt, levels, faults and record not applicable).
@@ -132,9 +151,21 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 | Four-state reset check, scan shift check | pass on the RTL and the netlists |
 | Power ratios | pass: idle 8.7%, quarter rate 29.1% (`runs/power.rst`) |
 | Release 1.1 (ECO) | signed off; spec, patches, ECO stage, views, own checks (`runs/eco1.rst`) |
-| CI | 1,593 s on a clean checkout of 6d85780 (`runs/ci.rst`) |
+| Release 1.2 (spare cells) | stages, list, own checks and views done; first full sign-off passed all but record; recorded and release runs open (`runs/spare.rst`) |
+| CI | 1,836 s on a clean checkout of f597172 with two long runs beside it; 1,610 s in CI's own run of cad7e08, before the release 1.2 steps (`runs/ci.rst`) |
 
 Open, and listed as weaknesses rather than misses:
+
+* Release 1.2: 71 of the 72 groups take their gate's clock from a leaf
+  behind a functional clock gate, the nearest leaf, so a fix that needs a
+  spare flop clocked at other times moves that gate's clock to an ungated
+  leaf (`doc/integration.rst`). 33 groups needed a box larger than the
+  nominal 8 x 4 um, up to four times it in the densest logic, and the
+  farthest site lies 26.3 um from a group's centre, beside the west capture
+  SRAMs, against about 20 um planned. The floorplan check accepts a spare
+  flop's D, SI or SE on either tie, and does not check its clock pin. Hold
+  at FF is 0.7 ps under 1.1's, where a spare gate pin loads a leaf above
+  the capture flop's gate (`runs/spare.rst`).
 
 * Release 2.0: the capture unit gates still hang about 215 ps ahead of the
   port registers' mean clock arrival, not within 30 ps as the plan asked,
@@ -181,27 +212,28 @@ Release 1.0's figures come from its recorded sign-off run on commit 9d37913
 8854d58 of the layout built at 80a7f7d and from the own checks of its
 recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), and release 2.0's
 from its recorded run on commit c8f919e, whose figures equal those of the
-grade's first full sign-off run (`runs/grade_1250.rst`), unless the source
-says otherwise.
+grade's first full sign-off run (`runs/grade_1250.rst`), and release 1.2's
+from its first full sign-off run and own checks on the development build of
+bb33708 (`runs/spare.rst`), unless the source says otherwise.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 (800 ps) | Source |
-|---|---|---|---|---|---|
-| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps (2.0: 800 ps), uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | +7.8 ps | sign-off, slack |
-| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | +3.1 ps | sign-off, slack |
-| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | setup +355.3 ps, hold +3.1 ps | sign-off, slack |
-| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | 617 cycles | sign-off, goals |
-| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | 1.1's, LEF equal | sign-off, placement, goals and frozen; view check |
-| Start utilization | 66% (2.0: at most 67%) | 65.91% | (1.0's placement kept) | 66.88% | `scripts/check_floorplan.py` |
-| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | 100,663 (83,307 synthesized) | sign-off, placement and size |
-| Frozen check against 1.0's final layout | cells moved 0, removed 0; added at most 515, nets rerouted at most 718 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | (new layout) | sign-off, frozen and goals |
-| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | 0 markers; 183 edges over the adjusted capacity | sign-off, routing; global route log |
-| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | sign-off, drc |
-| SLVT share | at most 32% | 18.4% | 18.3% | 20.4% | `scripts/check_cells.py`, final netlist |
-| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
-| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | 23.0 ps | sign-off, clocks |
-| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 2.15% (15.1 mV), VSS 1.08% | sign-off, ir |
-| Idle power / full load | at most 15% | 8.7% | 8.7% | 9.0% (26.73 mW workload, 2.42 mW idle) | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained in 1.0 |
-| Quarter rate / full load | at most 40% | 29.1% | 29.1% | 29.7% (7.93 mW) | `scripts/power_ratios.py` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 (800 ps) | Source |
+|---|---|---|---|---|---|---|
+| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps (2.0: 800 ps), uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | +27.5 ps | +7.8 ps | sign-off, slack |
+| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | +6.1 ps | +3.1 ps | sign-off, slack |
+| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | setup +395.0 ps, hold +6.1 ps | setup +355.3 ps, hold +3.1 ps | sign-off, slack |
+| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | 617 cycles | 617 cycles | sign-off, goals |
+| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | 1.1's, LEF equal (frozen check, view check) | 1.1's, LEF equal | sign-off, placement, goals and frozen; view check |
+| Start utilization | 66% (2.0: at most 67%) | 65.91% | (1.0's placement kept) | (1.1's placement kept) | 66.88% | `scripts/check_floorplan.py` |
+| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | 99,533 (1,080 spare cells) | 100,663 (83,307 synthesized) | sign-off, placement and size |
+| Frozen check against the start layout (1.1: 1.0's, 1.2: 1.1's) | 1.1: moved 0, removed 0, added at most 515, nets rerouted at most 718; 1.2: moved, removed and resized 0, added exactly 1,080, nets rerouted at most 504 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | 0 moved, 0 removed, 0 resized, 1,080 added, 392 nets rerouted | (new layout) | sign-off, frozen and goals |
+| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | 0 markers (incremental routing) | 0 markers; 183 edges over the adjusted capacity | sign-off, routing; global route log |
+| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | 0 judged markers | sign-off, drc |
+| SLVT share | at most 32% | 18.4% | 18.3% | 18.1% | 20.4% | `scripts/check_cells.py`, final netlist |
+| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | 99.3% (19,837 of 19,981, spare flops counted) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
+| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | 31.2 ps | 23.0 ps | sign-off, clocks |
+| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 2.15% (15.1 mV), VSS 1.08% | sign-off, ir |
+| Idle power / full load | at most 15% | 8.7% | 8.7% | 8.7% | 9.0% (26.73 mW workload, 2.42 mW idle) | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained in 1.0 |
+| Quarter rate / full load | at most 40% | 29.1% | 29.1% | 29.1% | 29.7% (7.93 mW) | `scripts/power_ratios.py` |
 
 SRAM timing views are typical only, so every figure that rests on them is an
 estimate; sign-off derates those instances by 10%.
@@ -220,10 +252,14 @@ the equivalence check of the routed netlist against the RTL. For release
 1.1 it then applies the patches, runs the patched bench and the skip-count
 unit bench, builds 1.0's final database, runs the ECO stage through routing
 with its router and slack check, and proves the ECO netlist equal to the
-patched RTL (`make eco1-ci`). Last, for release 2.0, it runs the grade's
+patched RTL (`make eco1-ci`). For release 1.2 it runs the spare stages
+through routing on 1.1's final database with their router, slack and delta
+check, compares the spare list with the final DEF and proves the spare
+netlist equal to the patched RTL (`make spare-ci`). Last, for release 2.0,
+it runs the grade's
 early check, flow through detailed routing, router and slack check and
-equivalence proof (`make g1250-ci`). The run of 6d85780 took 1,593 s in
-all (`runs/ci.rst`). 1.0's early constraint check runs in `make signoff`
+equivalence proof (`make g1250-ci`). The run of f597172 took 1,836 s in
+all with two long runs beside it (`runs/ci.rst`). 1.0's early constraint check runs in `make signoff`
 (`make early` alone), since the grade's early check in CI reads the same
 constraint files. `CORE_PERIOD` (default 851) sets the core period in ps that
 the constraints read; the grade's targets set 800. Other targets:
@@ -245,11 +281,15 @@ the constraints read; the grade's targets set 800. Other targets:
 | `make eco1-bench`, `eco1-unit`, `eco1-bench-faults` | the patched bench, the skip-count unit bench (wrap of each count) and eight planted faults |
 | `make eco1-layout`, `eco1-views` | the ECO stage on 1.0's final database, then 1.0's final stage, GDS and views on it (`build/eco1/flow`) |
 | `make eco1-check-route`, `eco1-equivalence`, `eco1-checks` | the ECO stage's router and slack check, the proof of its netlist against the patched RTL, and 1.0's own checks on the ECO layout |
+| `make spare-layout`, `spare-views`, `spare-trial` | release 1.2: the spare stages on 1.1's final database, 1.0's final stage, GDS and views on them (`build/spare/flow`); the two-group trial in `build/spare_trial` |
+| `make spare-check-route`, `spare-equivalence`, `spare-checks` | the spare stage's router, slack and delta check, the proof of its netlist against the patched RTL, and 1.2's own checks with their planted faults |
+| `make spare-list`, `spare-list-check`, `spare-picture` | the spare list `doc/spare_cells.rst` from the final DEF, its check against the DEF, and `runs/spare_groups.png` |
 | `make g1250-route`, `g1250-views` | release 2.0: the patched copy synthesized at 800 ps and laid out with 1.0's stages and `grade/1250/settings.tcl` (`build/g1250/flow`) |
 | `make g1250-early`, `g1250-check-route`, `g1250-equivalence` | the grade's early constraint check, router and slack check, and the proof of its last netlist against the patched RTL |
 | `make g1250-checks` | the grade's own checks: floorplan against the released one and the area budget, scan shift, reset check, cells, power ratios at 800 ps, layout reports, pin map, views against 1.1's LEF, with their planted faults |
 | `make g1250-path-classes` | setup path classes of 1.1's layout at 851 and 800 ps and of the grade's at 800 ps |
-| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks (1.0's early constraint check among them) for 1.0, then 1.1, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all three |
+| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks (1.0's early constraint check among them) for 1.0, then 1.1, then 1.2, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all four |
+| `make signoff-1175`, `spare-signoff` | the 1.175 GHz line alone (1.0, 1.1 and 1.2), and 1.2's part alone on a build that holds 1.1's final layout |
 
 `build/` is a plain folder in a clean checkout. `THREADS` (default 4) pins the
 thread count of every tool run.
@@ -275,7 +315,9 @@ NumPy for the model.
 | `model/` | the bit-exact reference model and its checks |
 | `constraints/` | SDC by mode |
 | `flow/` | one layout script a stage, and their make fragments |
+| `eco/` | release 1.1's patches and ECO stage (`eco1/`), release 1.2's spare stages, list and checks (`spare/`) |
+| `grade/` | the 1.25 GHz grade's settings, targets and checks (`1250/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface notes, design review, integration notes |
+| `doc/` | specification, interface notes, design review, integration notes, pin map, spare list |
 | `runs/` | run table, run records, report excerpts and the layout picture |
