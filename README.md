@@ -37,11 +37,17 @@ the period; the run record is `runs/grade_1250.rst`, and
 
 Release 1.2 is release 1.1 with 72 groups of spare cells (1,080 cells,
 152 um2) in free sites of 1.1's routed layout, for fixes after first silicon
-that change only metal and vias. Every 1.1 cell, net route apart from the
-spare connections, pin and strap stays, and the LEF is 1.1's. The stages
+that change only metal and vias. Every 1.1 cell, pin and strap stays and
+the LEF is 1.1's; besides the spare groups' own nets, 72 clock leaves gained
+a branch and the router moved the wires of 176 nets near the new cells. The
+stages
 are in `eco/spare/`, the run record is `runs/spare.rst`, the list for
-integration is `doc/spare_cells.rst`, and `runs/spare_groups.png` shows the
-groups over the layout.
+integration is `doc/spare_cells.rst`, and the picture below
+(`runs/spare_groups.png`, `make spare-picture` on the final DEF of the
+first full stage, design files of bb33708) shows the groups over the
+layout, SRAMs in blue.
+
+![Spare groups](runs/spare_groups.png)
 
 ## Status
 
