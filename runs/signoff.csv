@@ -62,3 +62,24 @@ dpd_adapter_eco1,synth_cells,81490
 dpd_adapter_eco1,timed_endpoints,87841
 dpd_adapter_eco1,update_cycles_over_bound,-27
 dpd_adapter_eco1,wire_length_um,639168
+dpd_adapter_spare,bench_lanes,2
+dpd_adapter_spare,bench_quarter_cycles,2576
+dpd_adapter_spare,bench_quarter_train_from_ns,5776
+dpd_adapter_spare,bench_quarter_train_to_ns,30485
+dpd_adapter_spare,bench_train_from_ns,5566
+dpd_adapter_spare,bench_train_to_ns,30839
+dpd_adapter_spare,bench_update_cycles,617
+dpd_adapter_spare,cell_area_um2,16598.7
+dpd_adapter_spare,core_area_um2,33310.6
+dpd_adapter_spare,die_area_um2,35006.6
+dpd_adapter_spare,excepted_endpoints,1502
+dpd_adapter_spare,exceptions,14
+dpd_adapter_spare,hold_slack_ns,0.006065
+dpd_adapter_spare,max_delays_ns,0.851
+dpd_adapter_spare,period_ns,0.851
+dpd_adapter_spare,power_mw,142.261
+dpd_adapter_spare,setup_slack_ns,0.027542
+dpd_adapter_spare,synth_cells,81490
+dpd_adapter_spare,timed_endpoints,87841
+dpd_adapter_spare,update_cycles_over_bound,-27
+dpd_adapter_spare,wire_length_um,640622
