@@ -192,7 +192,8 @@ The chip takes it in place of 1.1:
   no longer matches.
 * The sign-off of 1.2 is ``signoff/dpd_adapter_spare.toml``, with the locked
   limits of the block and a frozen comparison with 1.1's final layout. Its
-  record is the run record "Release 1.2: spare cells".
+  record is the run record "Release 1.2: spare cells"; its release run
+  (commit 0d593c8) gave SIGNOFF PASS under the release bars.
 
 A metal-only fix uses a group as follows:
 

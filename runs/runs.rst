@@ -238,3 +238,24 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,599
      - ``spare.rst``
+   * - recorded run of the 1.175 GHz line (1.0, 1.1, 1.2)
+     - f597172
+     - SIGNOFF PASS for each (27, 28 and 28 checks; lock not applicable in
+       a clean checkout); every own check passes
+     - +27.0 / +27.0 / +27.5
+     - 0
+     - +6.8 / +6.8 / +6.1 (FF)
+     - as recorded for each
+     - 0 router, 0 judged in the deck
+     - 16,381 / 16,446 / 16,599
+     - ``spare.rst``
+   * - release 1.2, release run
+     - 0d593c8 (build of f597172)
+     - SIGNOFF PASS under the release bars, 29 checks, record 23 of 23
+     - +27.5
+     - 0
+     - +6.1 (FF)
+     - incremental
+     - 0 router, 0 judged in the deck
+     - 16,599
+     - ``spare.rst``

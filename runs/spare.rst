@@ -301,6 +301,68 @@ Own checks
 The proof of 1.2's final netlist against the patched RTL
 (``make spare-equivalence``) passed in 45 s.
 
+Recorded run
+------------
+
+``make signoff-1175 SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=8`` ran
+on a clean checkout of f597172 with ``build/`` a new, empty folder under
+``/var/cache``, and passed every step in 11,365 s::
+
+    SIGNOFF PASS dpd_adapter_spare: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    make spare-checks: every step passed
+    make spare-signoff: every step passed
+    make signoff-1175: every step passed
+
+1.0 (SIGNOFF PASS, 27 checks) and 1.1 (SIGNOFF PASS, 28 checks) passed
+their sign-offs, 1.0's early check and every own check as before, and their
+rows of ``runs/signoff.csv`` came out unchanged. Their final DEFs, and 1.2's
+routed and final DEFs and netlist, are byte for byte those of the
+development build, so 1.2's 21 recorded figures equal those of the first
+full run (the simulator's run time aside). Lock was not applicable in all
+three, because the clean checkout has no locked copy beside it; the
+project's copy equals the lock (``signoff lock`` in the working checkout). The recorded rows were
+committed in 0d593c8.
+
+.. list-table:: Wall time and peak memory by part (``build/signoff/usage.txt``
+   and the build's file times)
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+     - Sign-off run
+   * - 1.0: flow to views, sign-off, own checks
+     - 3,930 s
+     - 2,878 s, 25.8 GB
+   * - 1.1: patched copy, ECO stage, views, sign-off, ECO checks
+     - 3,869 s
+     - 2,973 s, 29.5 GB
+   * - 1.2: spare stages, views, sign-off, proof, own checks
+     - 3,588 s (27.4 GB)
+     - 2,792 s, 27.4 GB
+   * - the 1.175 GHz line
+     - 11,365 s
+     -
+
+Only the sign-off runs and 1.2's whole part were measured for memory. The
+line took 3.2 hours against the plan's 3.3, and with the grade's 5,618 s of
+the last recorded run ``make signoff`` comes to about 4.7 hours.
+
+Release run
+-----------
+
+Release 1.2 is commit 0d593c8, which holds the design files of f597172 and
+the recorded rows. ``signoff run signoff/dpd_adapter_spare.toml --release -j
+8 --out build/signoff/spare_release`` ran on the recorded run's build with
+the checkout moved to 0d593c8, and nothing was rebuilt. It took 3,174 s and
+peaked at 27.9 GB::
+
+    PASS  frozen       6 of 6 items passed, 234 s
+    PASS  slack        36 of 36 items passed, 297 s
+    PASS  drc          3 of 3 items passed, 2464 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dpd_adapter_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 What failed on the way
 ----------------------
 
@@ -350,3 +412,11 @@ Runs
      - development build
      - 487 s
      - every step passed
+   * - recorded run of the 1.175 GHz line
+     - clean checkout of f597172
+     - 11,365 s
+     - SIGNOFF PASS for 1.0, 1.1 and 1.2; every step passed
+   * - release run of 1.2
+     - 0d593c8, recorded build
+     - 3,174 s
+     - SIGNOFF PASS under the release bars, 29 checks, record 23 of 23

@@ -51,16 +51,29 @@ layout, SRAMs in blue.
 
 ## Status
 
-**Release 1.2 (spare cells): not yet signed off.** The first full sign-off
-run of `signoff/dpd_adapter_spare.toml` (development build of bb33708, whose
-design files the later commits keep) passed 29 checks, frozen and goals
-among them; record failed only because `runs/signoff.csv` has no row of 1.2
-before a recorded run. Every own check of 1.2 passed (`make spare-checks`),
-and its netlist is proved equal to the patched RTL. Figures: setup +27.5 ps
-at SS, hold +6.1 ps at FF (1.1: +27.0 and +6.8), shift +395.0/+6.1 ps,
-clock slew 31.2 ps, port skew 17.6 ps, IR 1.64%, 142.26 mW, frozen check
-0 cells moved, removed or resized, 1,080 added, 392 nets rerouted (bound
-504). The recorded run of the 1.175 GHz line and the release run are open.
+**Release 1.2 (spare cells), recorded run: SIGNOFF PASS** (28 checks;
+lock, antenna, rebuilt, levels, faults and record not applicable).
+`make signoff-1175 SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=8` from a
+clean checkout of f597172 with `build/` empty signed off 1.0 (SIGNOFF PASS,
+27 checks), 1.1 (SIGNOFF PASS, 28 checks) and 1.2, with every own check of
+each passing, in 11,365 s; lock was not applicable there because the clean
+checkout has no locked copy beside it. The rows of 1.0 and 1.1 in
+`runs/signoff.csv` came out unchanged, and their final DEFs equal the
+earlier builds' byte for byte. Figures of 1.2: setup +27.5 ps at SS, hold
++6.1 ps at FF (1.1: +27.0 and +6.8), shift +395.0/+6.1 ps, clock slew
+31.2 ps, port skew 17.6 ps, IR 1.64% (VDD) and 1.06% (VSS), 142.26 mW,
+update interval 617, die 35,007 um2, frozen check 0 cells moved, removed or
+resized, 1,080 added, 392 nets rerouted (bound 504), mutants 26 of 30 and 16
+of 20, gatesim 24 of 24. The parts took 3,930, 3,869 and 3,588 s, and the
+sign-off runs peaked at 25.8, 29.5 and 27.4 GB with eight jobs.
+
+**Release 1.2 is commit 0d593c8.** `signoff run
+signoff/dpd_adapter_spare.toml --release -j 8` on it gave **SIGNOFF PASS**
+under the release bars: 29 checks passed, among them frozen, goals and
+record (23 of 23 figures within 2% of `runs/signoff.csv`), in 3,174 s. It
+judged the build of the recorded run above; 0d593c8 differs from f597172 in
+documents and records alone (1.2's recorded rows among them), and nothing
+was rebuilt. The commits after 0d593c8 change documents and records only.
 
 **Release 2.0 (1.25 GHz grade), recorded run: SIGNOFF PASS** (28 checks;
 frozen, antenna, rebuilt, levels, faults and record not applicable).
@@ -157,7 +170,7 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 | Four-state reset check, scan shift check | pass on the RTL and the netlists |
 | Power ratios | pass: idle 8.7%, quarter rate 29.1% (`runs/power.rst`) |
 | Release 1.1 (ECO) | signed off; spec, patches, ECO stage, views, own checks (`runs/eco1.rst`) |
-| Release 1.2 (spare cells) | stages, list, own checks and views done; first full sign-off passed all but record; recorded and release runs open (`runs/spare.rst`) |
+| Release 1.2 (spare cells) | signed off; spec, spare stages, list, views, own checks (`runs/spare.rst`) |
 | CI | 1,836 s on a clean checkout of f597172 with two long runs beside it; 1,610 s in CI's own run of cad7e08, before the release 1.2 steps (`runs/ci.rst`) |
 
 Open, and listed as weaknesses rather than misses:
@@ -219,8 +232,9 @@ Release 1.0's figures come from its recorded sign-off run on commit 9d37913
 recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), and release 2.0's
 from its recorded run on commit c8f919e, whose figures equal those of the
 grade's first full sign-off run (`runs/grade_1250.rst`), and release 1.2's
-from its first full sign-off run and own checks on the development build of
-bb33708 (`runs/spare.rst`), unless the source says otherwise.
+from its recorded run on commit f597172, whose figures equal those of its
+first full sign-off run (`runs/spare.rst`), unless the source says
+otherwise.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 (800 ps) | Source |
 |---|---|---|---|---|---|---|
