@@ -333,3 +333,79 @@ so the two-group trial ran them first.
        moves the group gate's clock to an ungated net where needed. The
        spare list names each group's leaf and whether it is gated.
      - the later fix's own scan check and review; the spare list
+
+Release 1.3: ceiling history, a metal-only change
+--------------------------------------------------
+
+The plan's section on release 1.3 was reviewed in the same way before the
+delta was written, from the requirements, the plan, the released project's
+RTL, documents, records and checks, the kit's Liberty of the flop and the
+clock gate, and the sign-off command's documentation, by reading only. The
+set, clear and read terms against the ring node's reply state, the spare
+budget of groups 57 and 66 with cells from groups 65 and 56, chain 16
+growing from 646 to 648 flops with its inversion unchanged, the frozen keys
+and the run times were found sound by that reading. Which nets of 1.2's
+netlist carry the terms, and how the two equivalence tools pair registers
+with spare names, could not be settled by reading, so the delta was written
+from the netlist and a trial ran the tools on its first routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - M1
+     - Clocked through group 66's gate with its enable tied high, the two
+       state flops would see no rising edge in the flow's timer, so their
+       paths would go untimed and CI's unconstrained-endpoint check would
+       fail. The hold paths would first be timed in the full sign-off.
+     - serious
+     - The flops' clock pins move from the gate's output to the gate's own
+       ungated ``ring_clk`` leaf, and the gate stays a spare. Two ungated
+       flops leave the gated share at 99.3%.
+     - ``make eco2-check-flow`` (the flow's unconstrained-endpoint item on
+       1.3's final stage, in CI) and the trial's ``constrained`` run
+   * - M2
+     - CI's proof follows the reference synthesis's hints. In ECO 1 cells
+       that the RTL lacked left the checker with no register pairing, and
+       1.3's registers keep their spare names.
+     - serious
+     - The gate leaves the clock path (M1), and the trial on the first
+       routed layout ran the proof and the sign-off's ``equiv`` and
+       ``rtl``. Their outcome and what followed are in the run record of
+       release 1.3.
+     - the trial's proof and ``equiv`` run, then ``make eco2-equivalence``
+       in CI
+   * - M3
+     - The plan said both bits read 0 at the first read after a ring reset.
+       With the core's flag still set, fresh status arrives a few ring
+       cycles after a ring reset alone and sets bit 8, so a read that starts
+       in the first cycle after the reset returns 1. A band stopped by
+       ``RUN`` = 0 after an update at the ceiling reads 1 at every poll.
+     - minor
+     - Bit 8 (9) is defined as "bit 4 (5) has read 1 since the last read of
+       ``STATUS`` or the ring reset", and both cases are stated in the
+       specification and the interface notes.
+     - bench tests of a ring reset alone with the core's flag set and a read
+       in the first cycle after it, and of ``RUN`` = 0 after a ceiling update
+   * - M4
+     - The plan said an episode shows for at least two update intervals.
+       With the other band silent a band updates back to back and rewrites
+       its flag at each update, so an episode can show for one interval,
+       about 620 cycles.
+     - minor
+     - The figure is corrected. One interval is still over 50 ring cycles
+       against a status word every few, so the sticky bit catches it.
+     - a bench test of a one-update episode with the other band silent
+   * - M5
+     - CI took 1,610 s before 1.2 and 1,836 s in the one run with 1.2's
+       steps beside other runs; three more minutes for 1.3 would take it
+       past the 30-minute aim.
+     - minor
+     - CI proves the last netlist of each line: 1.3's proof and bench
+       replace 1.1's and 1.2's in CI, and those move to ``make signoff``.
+       Every stage still runs, since 1.3 starts from 1.2's database.
+     - CI measured alone before and after, in the CI record

@@ -158,6 +158,9 @@ domain. Unused bits read as zero and are ignored on write.
        silent; bit 4 band 0 at ceiling; bit 5 band 1 at ceiling; bit 6 init
        walk busy; bit 7 control values received by the core and not yet
        sampled (at the next basis request, or at once while idle)
+       (release 1.3:) bit 8 band 0 has been at ceiling since the last read
+       of ``STATUS`` or the ring reset; bit 9 the same for band 1; a read
+       returns and clears both
    * - 0x07
      - ``UPDATES``
      - read
@@ -198,3 +201,21 @@ skipped-update counts). Its counts are cleared only by the core reset, so
 core reset returns 0, and so does the first read after it until fresh status
 has arrived. Release 1.0 answers a read of 0x09 with ``KIND`` 3 (refused), and
 both releases refuse a write to it.
+
+``STATUS`` bits 8 and 9 belong to release 1.3 (see the specification's section
+on ceiling history). Bit 8 (9) is set in each ring cycle in which bit 4 (5)
+reads 1. A read of ``STATUS`` returns it and clears it in the cycle in which
+the response is formed, unless bit 4 (5) reads 1 in that cycle, so no
+ceiling episode between two reads is lost. The ring reset clears both bits.
+A core reset alone, ``INIT``, ``RUN`` = 0 and a refused write to ``STATUS``
+leave them, and they are not forced to 0 while the status is stale.
+
+* The first read after a ring reset alone can return 1, because the core
+  keeps its ceiling flag and fresh status arrives a few ring cycles later.
+* A band stopped after an update at the ceiling reads 1 at every poll.
+* An episode can last one update interval alone (about 620 core cycles) when
+  the other band is silent; the bits still catch it.
+* Any read of ``STATUS`` clears both bits, so software that polls ``STATUS``
+  for its other bits must keep what it read.
+* ``ID`` is unchanged, so a register read cannot tell release 1.3 from 1.2
+  until a ceiling has occurred. Release 1.2 reads 0 in bits 9:8.

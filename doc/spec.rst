@@ -791,6 +791,59 @@ one finds its clock already in place. The floorplan check counts them apart from
 chains, and the reset check exempts a spare gate from its held-open rule
 only where it drives spare flops alone.
 
+Ceiling history in STATUS (release 1.3)
+---------------------------------------
+
+``STATUS`` bits 4 and 5 show whether the last update of band 0 (1) ran at the
+ceiling, and hold that flag until the band's next update. Firmware polls
+``STATUS`` every few milliseconds, so an episode of a few updates between two
+polls is never seen. Release 1.3 adds a sticky bit for each band: bit 8 for
+band 0 and bit 9 for band 1. Bit 8 (9) reads 1 when bit 4 (5) has read 1 since
+the last read of ``STATUS`` or the ring reset.
+
+Each bit is one register in the ring node, in the ring clock domain. In every
+ring cycle:
+
+* the ring reset (``ring_rst``, the node's synchronized ring reset) clears it;
+* otherwise, in the cycle that forms the response to a read of ``STATUS``,
+  it takes the value of bit 4 (5) in that cycle, so a read clears it unless
+  the band is at the ceiling then;
+* otherwise it is set when bit 4 (5) is 1 in that cycle, and kept when not.
+
+The response to a read of ``STATUS`` carries the register as it stands at
+the start of the cycle that forms the response, beside bits 7:0 of that same
+cycle. So an episode that begins in the forming cycle shows in bit 4 of this
+response and in bit 8 of the next one, and no episode between two reads is
+lost. Here "bit 4 reads 1" means the value that the read decode would return
+in that cycle: the band's ceiling flag of the last status word while that
+word is fresh, and 0 while it is not.
+
+* A core reset alone, ``INIT``, ``RUN`` = 0 and a refused write to ``STATUS``
+  leave both bits, as they leave the node's other registers. Unlike bits 4
+  and 5, bits 8 and 9 are not forced to 0 while the status is stale, so the
+  history of a run can still be read during and after a core reset.
+* Bits 4 and 5 keep the flag of the band's last update until its next one,
+  and only the core reset clears that flag. After ``INIT``, after
+  ``RUN`` = 0 or after a ring reset alone, a flag of 1 that the core still
+  holds sets the sticky bit again as soon as fresh status arrives, a few ring
+  cycles after the reset. The first read after a ring reset alone can
+  therefore return 1, and a stopped band whose last update ran at the ceiling
+  reads 1 at every poll.
+* With the other band silent, a band updates back to back and rewrites its
+  flag at each update, so an episode can show in bit 4 (5) for one update
+  interval alone, about 620 core cycles or 53 ring cycles. The status word
+  arrives every few ring cycles, so the sticky bit still catches it.
+* Any read of ``STATUS`` clears both bits. Software that polls ``STATUS`` for
+  its other bits must keep what it read.
+* ``ID`` is unchanged, so a register read cannot tell release 1.3 from 1.2
+  until a ceiling has occurred.
+
+The change is logic in the ring node alone: the two registers, their set and
+clear terms and bits 9:8 of the ``STATUS`` entry of the read decode. No
+crossing, port or core logic changes. Release 1.3 is made as a change of
+metal and via masks alone on release 1.2's layout, with the spare cells of
+the node's region.
+
 Structure
 ---------
 
