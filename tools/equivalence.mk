@@ -17,6 +17,11 @@ EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(f for f in json.load
 EQUIV_SYNTH_NETLIST := $(FLOW_DIR)/synth/dpd_adapter.v
 EQUIV_SYNTH_HINTS := $(FLOW_DIR)/synth/hints
 
+# Map of instance names for the proof's copy of a layout netlist, empty for
+# none: a register that a metal-only change built from a spare flop takes
+# the RTL's name there, so that the search pairs it by name.
+EQUIV_NAMES ?=
+
 # Latest layout stage with a DEF, final before route
 EQUIV_STAGE = $(if $(wildcard $(FLOW_DIR)/final/dpd_adapter.def),final,route)
 
@@ -89,6 +94,9 @@ equivalence:
 	  || { tail -n 5 $(EQUIV_DIR)/layout_check/netlist/log.txt; echo "$(EQUIV_DIR)/layout_check: FAIL, netlist not written"; exit 1; }
 	@python3 scripts/remove_port.py $(EQUIV_DIR)/layout_check/netlist/dpd_adapter_scan.v --port scan_out \
 	  -o $(EQUIV_DIR)/layout_check/netlist/dpd_adapter.v
+	$(if $(EQUIV_NAMES),@python3 scripts/rename_instances.py $(EQUIV_DIR)/layout_check/netlist/dpd_adapter.v --map $(EQUIV_NAMES) \
+	  -o $(EQUIV_DIR)/layout_check/netlist/dpd_adapter_named.v \
+	  && mv $(EQUIV_DIR)/layout_check/netlist/dpd_adapter_named.v $(EQUIV_DIR)/layout_check/netlist/dpd_adapter.v)
 	$(call equiv_hints,$(EQUIV_DIR)/layout_check)
 	@$(call EQUIV_REF,$(EQUIV_DIR)/layout_check/ref/dpd_adapter.v,--remove-port scan_out) > $(EQUIV_DIR)/layout_check/ref/log.txt 2>&1 || { tail -n 5 $(EQUIV_DIR)/layout_check/ref/log.txt; exit 1; }
 	@python3 tools/eqcheck/job.py --run-dir $(EQUIV_DIR)/layout_check --name $(EQUIV_STAGE) --scan \
