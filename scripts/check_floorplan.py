@@ -111,6 +111,24 @@ def def_sections(path):
     return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "special": special, "rows": rows}
 
 
+def used_cells(path):
+    """Instance names of a list of used spare cells, one a line; a line that starts with # is a comment."""
+    names = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if len(text.split()) != 1:
+            raise CannotRun(f"{path} line {number} is not one instance name: {text[:60]}")
+        names.append(text.replace("\\", ""))
+    if not names:
+        raise CannotRun(f"{path} names no cell")
+    if len(set(names)) != len(names):
+        twice = sorted({name for name in names if names.count(name) > 1})
+        raise CannotRun(f"{path} names {twice[0]} more than once")
+    return names
+
+
 def outline_parts(path, masters):
     """What a speed grade keeps of a floorplan: die, rows, pin shapes and places, macro places and supply wires."""
     text = Path(path).read_text()
@@ -342,7 +360,7 @@ def layers(report, placed, settings):
                 + (f"; {len(problems)} problems, such as {problems[0]}" if problems else ""))
 
 
-def scan(report, placed, settings, spare=None):
+def scan(report, placed, settings, spare=None, used=()):
     components, nets = placed["components"], placed["nets"]
     loads = collections.defaultdict(list)
     driven = {}
@@ -387,7 +405,8 @@ def scan(report, placed, settings, spare=None):
     core_chains, ring_chains = int(settings["core_chains"]), int(settings["ring_chains"])
     first_stage = settings["sync_first_stage"]
     flops = {name for name, one in components.items() if one["master"].startswith("SDFH")}
-    spares = sorted(name for name in flops if spare and fnmatch.fnmatchcase(name, spare))
+    spares = sorted(name for name in flops if spare and fnmatch.fnmatchcase(name, spare) and name not in used)
+    used_flops = sorted(name for name in flops if name in used)
     flops -= set(spares)
     plain = [name for name, one in components.items() if re.match(r"DFF|DFFH|DFFL", one["master"])]
     chains, problems = [], []
@@ -412,8 +431,9 @@ def scan(report, placed, settings, spare=None):
         chains.append(chain)
     lengths = [len(chain) for chain in chains]
     stitched = {name for chain in chains for name in chain}
-    if flops - stitched:
-        problems.append(f"{len(flops - stitched)} scan flops on no chain, such as {sorted(flops - stitched)[0]}")
+    loose = sorted(flops - stitched - set(used_flops))
+    if loose:
+        problems.append(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
     if plain:
         problems.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
     core_lengths = lengths[:core_chains]
@@ -445,7 +465,22 @@ def scan(report, placed, settings, spare=None):
         failing = {problem.split()[0] for problem in spare_problems} & set(spares)
         spare_text = (f"; {len(spares)} spare flops ({spare}) apart from the chains, {len(spares) - len(failing)} pass"
                       + (f", {len(spare_problems)} spare problems: {'; '.join(spare_problems[:3])}" if spare_problems else ""))
-    report.item(not problems and not spare_problems, "scan", f"{len(chains)} chains ({core_chains} on clk, {ring_chains} on ring_clk), lengths {' '.join(map(str, lengths))}"
+    # Used spare flops are the design's own: on a chain, with no pin on a tie.
+    used_problems = []
+    if used:
+        for name in used_flops:
+            if name not in stitched:
+                used_problems.append(f"{name} is on no chain")
+            for pin in ("D", "SI", "SE"):
+                net = driven.get((name, pin))
+                if net is None:
+                    used_problems.append(f"{name} {pin} is on no net")
+                elif net in ties:
+                    used_problems.append(f"{name} {pin} is on {net}, which a tie cell drives")
+        failing = {problem.split()[0] for problem in used_problems}
+        spare_text += (f"; {len(used_flops)} used spare flops on the chains, {len(used_flops) - len(failing)} pass"
+                       + (f", {len(used_problems)} used problems: {'; '.join(used_problems[:3])}" if used_problems else ""))
+    report.item(not problems and not spare_problems and not used_problems, "scan", f"{len(chains)} chains ({core_chains} on clk, {ring_chains} on ring_clk), lengths {' '.join(map(str, lengths))}"
                 + spare_text + (f"; {len(problems)} problems, such as {problems[0]}" if problems else ""))
 
 
@@ -485,6 +520,7 @@ def main():
     parser.add_argument("--area-reference", help="cell usage report that the standard-cell area is held to")
     parser.add_argument("--area-budget", type=float, help="growth of the standard-cell area allowed over the reference, in percent")
     parser.add_argument("--spare", metavar="PATTERN", help="scan flops whose names match are spare cells, held off the chains with their inputs tied")
+    parser.add_argument("--spare-used", metavar="FILE", help="list of spare cells taken as logic, one name a line; their flops are held to the chain rules")
     args = parser.parse_args()
     args.settings = args.settings or ["flow/settings.tcl"]
 
@@ -493,7 +529,10 @@ def main():
         area_files = [args.area, args.area_reference] if args.area or args.area_reference else []
         if area_files and (None in area_files or args.area_budget is None):
             raise CannotRun("--area, --area-reference and --area-budget go together")
-        inputs = [args.placed, floorplan, *args.settings, *([args.released] if args.released else []), *area_files]
+        if args.spare_used and not args.spare:
+            raise CannotRun("--spare-used needs --spare")
+        inputs = [args.placed, floorplan, *args.settings, *([args.released] if args.released else []), *area_files,
+                  *([args.spare_used] if args.spare_used else [])]
         for path in map(Path, inputs):
             if not path.is_file():
                 raise CannotRun(f"{path} is missing")
@@ -510,6 +549,10 @@ def main():
         masters = lef_masters(lef_paths)
         lefs = {name: platform / f"{name}.lef" for name in macro_names}
         placed, start = def_sections(args.placed), def_sections(floorplan)
+        used = used_cells(args.spare_used) if args.spare_used else []
+        if strangers := [name for name in used if name not in placed["components"] or not fnmatch.fnmatchcase(name, args.spare)]:
+            raise CannotRun(f"{args.spare_used} names {strangers[0]}, which is no spare cell ({args.spare}) of {args.placed}"
+                            + (f", and {len(strangers) - 1} more" if len(strangers) > 1 else ""))
         unknown = sorted({one["master"] for one in list(placed["components"].values()) + list(start["components"].values())} - masters.keys())
         if unknown:
             raise CannotRun(f"no LEF size for {', '.join(unknown[:3])}")
@@ -529,7 +572,7 @@ def main():
         pin_sides(report, placed)
         macros(report, placed, masters, lefs, settings)
         layers(report, placed, settings)
-        scan(report, placed, settings, args.spare)
+        scan(report, placed, settings, args.spare, set(used))
         if args.released:
             released(report, *outlines, args.released)
         if area_files:

@@ -14,6 +14,7 @@ BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(LO|HI)")
 
 
 def plain(name):
@@ -200,6 +201,28 @@ def clock_port(netlist, net, clocks):
     return None
 
 
+def used_cells(path):
+    """Instance names of a list of used spare cells, one a line; a line that starts with # is a comment."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        sys.exit(f"scan-check: cannot read the used cell list: {error}")
+    names = []
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if len(text.split()) != 1:
+            sys.exit(f"scan-check: {path} line {number} is not one instance name: {text[:60]}")
+        names.append(plain(text))
+    if not names:
+        sys.exit(f"scan-check: {path} names no cell")
+    if len(set(names)) != len(names):
+        sys.exit(f"scan-check: {path} names {sorted(name for name in names if names.count(name) > 1)[0]} more than once")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a flat gate-level netlist and check their structure.")
     parser.add_argument("netlist")
@@ -209,11 +232,19 @@ def main():
     parser.add_argument("--sync-first-stage", default="*.stage1*")
     parser.add_argument("--stitch-log", help="log with the stitcher's 'SCAN chain lengths:' line")
     parser.add_argument("--spare", help="name pattern of spare flops, which must be on no chain")
+    parser.add_argument("--spare-used", metavar="FILE", help="list of spare cells taken as logic; their flops must be on a chain")
     parser.add_argument("--hex", required=True, help="chain table for the bench")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    if args.spare_used and not args.spare:
+        sys.exit("scan-check: --spare-used needs --spare")
     netlist = parse(args.netlist, args.top)
+    used = used_cells(args.spare_used) if args.spare_used else []
+    strangers = [name for name in used if name not in netlist.cells or not fnmatch.fnmatchcase(name, args.spare)]
+    if strangers:
+        sys.exit(f"scan-check: {args.spare_used} names {strangers[0]}, which is no spare cell ({args.spare}) of {args.netlist}"
+                 + (f", and {len(strangers) - 1} more" if len(strangers) > 1 else ""))
     port_of = {netlist.find(f"scan_out[{k}]"): k for k in range(args.chains)}
     clocks = {netlist.find("clk"): "clk", netlist.find("ring_clk"): "ring_clk"}
     flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
@@ -268,12 +299,25 @@ def main():
     # COVERAGE
     loose = sorted(flops - set(owner))
     spare = []
+    used_flops = sorted(name for name in used if name in flops)
     if args.spare:
-        spare = [name for name in loose if fnmatch.fnmatchcase(name, args.spare)]
+        spare = [name for name in loose if fnmatch.fnmatchcase(name, args.spare) and name not in used]
         loose = [name for name in loose if not fnmatch.fnmatchcase(name, args.spare)]
         for name, chain in sorted(owner.items()):
-            if fnmatch.fnmatchcase(name, args.spare):
+            if fnmatch.fnmatchcase(name, args.spare) and name not in used:
                 errors.append(f"spare flop {name} is on chain {chain}")
+    # A used spare flop is the design's own, so it is on a chain and no pin
+    # of its data, scan input or scan enable is on a tie.
+    for name in used_flops:
+        if name not in owner:
+            errors.append(f"used spare flop {name} is on no chain")
+        for pin in ("D", "SI", "SE"):
+            net = single(netlist, name, pin)
+            driver = netlist.drivers.get(net) if net is not None else None
+            if net is None:
+                errors.append(f"used spare flop {name} {pin} is on a constant or on no net")
+            elif driver and TIE.match(netlist.cells[driver[0]][0]):
+                errors.append(f"used spare flop {name} {pin} is tied by {driver[0]}")
     if loose:
         errors.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
 
@@ -308,6 +352,9 @@ def main():
         handle.write(f"netlist {args.netlist}: {len(flops)} scan flops\n")
         if args.spare:
             handle.write(f"spare flops ({args.spare}) on no chain: {len(spare)}\n")
+        if args.spare_used:
+            handle.write(f"used spare cells ({args.spare_used}): {len(used)}, of them flops on a chain: "
+                         f"{sum(name in owner for name in used_flops)} of {len(used_flops)}\n")
         handle.write("chain  length  inverted  first flop -> last flop\n")
         for chain, entry in enumerate(table):
             if entry:
@@ -324,6 +371,7 @@ def main():
         sys.exit(1)
     lengths = " ".join(str(entry[0]) for entry in table)
     apart = f", {len(spare)} spare flops on no chain" if args.spare else ""
+    apart += f", {len(used_flops)} used spare flops on chains" if args.spare_used else ""
     print(f"scan-check: {len(flops)} scan flops in {args.chains} chains of {lengths}{apart}")
 
 
