@@ -10,7 +10,7 @@ from pathlib import Path
 import numpy as np
 
 GENERATOR = "eco/spare/spare_list.py"
-TARGET = "make spare-list"
+TARGET = "spare-list"
 
 # CELLS OF A GROUP
 GROUP_CELLS = {
@@ -248,6 +248,52 @@ def spare_groups(layout):
     return dict(sorted(groups.items()))
 
 
+def read_used(path, groups):
+    """Spare cells that a metal fix uses, one instance name a line, '#' starting a comment line."""
+    if not Path(path).is_file():
+        raise ListError(f"no list of used spare cells at {path}")
+    in_def = {f"{group}_{cell}" for group, cells in groups.items() for cell in cells}
+    used = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if not SPARE_NAME.match(line):
+            raise ListError(f"line {number} of {path} is not a spare cell name: {line[:80]}")
+        if line in used:
+            raise ListError(f"{path} names {line} twice")
+        if line not in in_def:
+            raise ListError(f"{path} names {line}, which is not a spare cell of the DEF")
+        used.append(line)
+    return sorted(used)
+
+
+def wiring(layout, macros, groups, used):
+    """Spare cells whose outputs disagree with the list of used cells.
+
+    An output is wired where its net is not one of the group's own nets
+    (tie-low, tie-high, gated clock) or reaches a cell outside the group.
+    """
+    problems = []
+    for group, cells in groups.items():
+        own = {f"{group}_lo", f"{group}_hi", f"{group}_gclk"}
+        for cell, master in sorted(cells.items()):
+            name = f"{group}_{cell}"
+            wired = []
+            for pin, direction in macros[master].pins.items():
+                net = layout.pins_of.get(name, {}).get(pin)
+                if direction != "OUTPUT" or net is None:
+                    continue
+                outside = any(inst == "PIN" or not inst.startswith(f"{group}_") for inst, _pin in layout.nets[net])
+                if plain(net) not in own or outside:
+                    wired.append(plain(net))
+            if name in used and not wired:
+                problems.append(f"used cell {name} drives no net outside its group in the DEF")
+            elif name not in used and wired:
+                problems.append(f"spare cell {name} drives {wired[0]} in the DEF, but the used list does not name it")
+    return problems
+
+
 def farthest_site(layout, sites, points):
     """Largest Manhattan distance from a site centre to the nearest point, and where it is."""
 
@@ -277,7 +323,7 @@ def farthest_site(layout, sites, points):
     return tuple(value / half for value in worst)
 
 
-def build(def_path, lef_paths):
+def build(def_path, lef_paths, used_path=None):
     macros, sites = read_lefs(lef_paths)
     layout = read_def(def_path)
     for site, *_rest in layout.rows:
@@ -286,6 +332,7 @@ def build(def_path, lef_paths):
     groups = spare_groups(layout)
     if not groups:
         raise ListError("no spare_g* cells in the DEF")
+    used = read_used(used_path, groups) if used_path else None
 
     # Functional cells are the placed cells of a unit, spare cells aside.
     units, centres = [], []
@@ -330,13 +377,25 @@ def build(def_path, lef_paths):
             "group": group, "centre": centre, "box": box, "unit": leader,
             "share": count / len(near) if len(near) else 0.0, "clock": clock, "leaf": leaf, "gates": gates,
             "cells": STANDARD if cells == GROUP_CELLS else ", ".join(f"{cell} ({master})" for cell, master in sorted(cells.items())),
+            "used": [cell for cell in sorted(cells) if used and f"{group}_{cell}" in used],
         })
 
     by_centre = farthest_site(layout, sites, np.array([row["centre"] for row in rows]))
     by_cell = farthest_site(layout, sites, np.array(spare_points))
     cell_count = sum(masters.values())
-    return {"groups": groups, "rows": rows, "area": area, "cells": cell_count, "masters": masters,
-            "by_centre": by_centre, "by_cell": by_cell, "macros": macros, "die": [v / layout.units for v in layout.die]}
+    result = {"groups": groups, "rows": rows, "area": area, "cells": cell_count, "masters": masters,
+              "by_centre": by_centre, "by_cell": by_cell, "macros": macros, "die": [v / layout.units for v in layout.die]}
+    if used is not None:
+        result["used"] = []
+        for name in used:
+            master = layout.cells[name][0]
+            x0, y0, x1, y1 = outline(layout, macros, name)
+            outputs = [f"{pin} {plain(layout.pins_of[name][pin])}" for pin, direction in macros[master].pins.items()
+                       if direction == "OUTPUT" and pin in layout.pins_of.get(name, {})]
+            result["used"].append([name, master, f"{(x0 + x1) / 2:.3f}", f"{(y0 + y1) / 2:.3f}",
+                                   ", ".join(outputs) if outputs else "none"])
+        result["wiring"] = wiring(layout, macros, groups, used)
+    return result
 
 
 # DOCUMENT
@@ -348,35 +407,48 @@ def table(header, rows):
     return [*lines, rule]
 
 
-def document(def_path, digest, result):
+def document(def_path, digest, result, target=TARGET, used=None):
+    """The list as reStructuredText; used holds the release, path and digest of a list of used cells."""
     rows = result["rows"]
     die = result["die"]
     macros = result["macros"]
     by_centre, by_cell = result["by_centre"], result["by_cell"]
     gated = sum(1 for row in rows if row["gates"])
+    summary = [
+        ["Groups", len(rows)],
+        ["Spare cells", result["cells"]],
+        ["Spare cell area (um2)", f"{result['area']:.3f}"],
+        ["Largest distance to the nearest group centre (um)", f"{by_centre[0]:.3f}"],
+        ["Largest distance to the nearest spare cell (um)", f"{by_cell[0]:.3f}"],
+        ["Groups on a gated clock leaf", gated],
+    ]
+    title = "Macquarie-DPD spare cells"
+    source = f".. (SHA-256 {digest})."
+    introduction = ""
+    if used:
+        release = used["release"]
+        used_groups = sum(1 for row in rows if row["used"])
+        title += f" of release {release}"
+        source = f".. (SHA-256 {digest}) and the used spare cells {used['path']} (SHA-256 {used['digest']})."
+        introduction = (f" Release {release} changes metal and vias alone, and its fix uses {len(result['used'])} "
+                        f"of these cells in {used_groups} groups, listed under Used spare cells and marked in the groups table.")
+        summary += [[f"Spare cells used by release {release}", len(result["used"])], ["Groups with a used cell", used_groups]]
     lines = [
-        f".. Generated by {GENERATOR} with `{TARGET}` from the final DEF {def_path}",
-        f".. (SHA-256 {digest}). It must not be edited by hand, because `make spare-list-check` fails on any difference.",
+        f".. Generated by {GENERATOR} with `make {target}` from the final DEF {def_path}",
+        f"{source} It must not be edited by hand, because `make {target}-check` fails on any difference.",
         "",
-        "Macquarie-DPD spare cells",
-        "=========================",
+        title,
+        "=" * len(title),
         "",
         f"Release 1.2 of ``dpd_adapter`` contains {len(rows)} groups of spare cells, placed in free sites of "
         "release 1.1's routed layout so that a later metal-only fix can use them. "
         f"Positions are in um from the lower left corner of the die ({die[2]:.3f} x {die[3]:.3f} um), "
-        "and areas are the cells' LEF sizes.",
+        f"and areas are the cells' LEF sizes.{introduction}",
         "",
         "Summary",
         "-------",
         "",
-        *table(["Item", "Value"], [
-            ["Groups", len(rows)],
-            ["Spare cells", result["cells"]],
-            ["Spare cell area (um2)", f"{result['area']:.3f}"],
-            ["Largest distance to the nearest group centre (um)", f"{by_centre[0]:.3f}"],
-            ["Largest distance to the nearest spare cell (um)", f"{by_cell[0]:.3f}"],
-            ["Groups on a gated clock leaf", gated],
-        ]),
+        *table(["Item", "Value"], summary),
         "",
         "Distances are Manhattan distances from the centre of every site of every ROW in the DEF. "
         "The first is measured to the centre of the nearest group's bounding box "
@@ -396,6 +468,16 @@ def document(def_path, digest, result):
             [cell, master, f"{macros[master].size[0] * macros[master].size[1]:.5f}"] for cell, master in GROUP_CELLS.items()
         ]),
         "",
+    ]
+    if used:
+        lines += ["Used spare cells", "----------------", ""]
+        if result["used"]:
+            lines += [f"The fix of release {release} uses the cells below, at their centres. "
+                      "Output nets are those of the DEF, and ``none`` marks a cell whose outputs the DEF leaves unconnected.",
+                      "", *table(["Cell", "Master", "x (um)", "y (um)", "Output nets"], result["used"]), ""]
+        else:
+            lines += [f"The fix of release {release} uses no spare cell.", ""]
+    lines += [
         "Groups",
         "------",
         "",
@@ -410,7 +492,8 @@ def document(def_path, digest, result):
         "towards the port. The flops of such a group only see clock edges while its gates are enabled. "
         "The trace agrees with the leaf's name, whose part after ``clknet_leaf_<n>_`` is the net that the tree "
         "branch starts from, so a root other than ``ring_clk`` or a ``clk_`` net marks a gated leaf. "
-        f"Cells ``{STANDARD}`` means exactly the cells of the table above, and a group with other cells lists them.",
+        f"Cells ``{STANDARD}`` means exactly the cells of the table above, and a group with other cells lists them."
+        + (f" Used names the cells of the group that release {release} uses." if used else ""),
         "",
     ]
     group_rows = []
@@ -420,10 +503,11 @@ def document(def_path, digest, result):
             row["group"], f"{row['centre'][0]:.3f}", f"{row['centre'][1]:.3f}",
             f"{box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}",
             row["unit"], f"{100 * row['share']:.0f} %", row["clock"], row["leaf"],
-            ", ".join(row["gates"]) if row["gates"] else "no", row["cells"],
+            ", ".join(row["gates"]) if row["gates"] else "no",
+            *([", ".join(row["used"]) or "none"] if used else []), row["cells"],
         ])
     lines += table(["Group", "x (um)", "y (um)", "Box x0 y0 x1 y1 (um)", "Unit region", "Share", "Clock",
-                    "Leaf net", "Gated by", "Cells"], group_rows)
+                    "Leaf net", "Gated by", *(["Used"] if used else []), "Cells"], group_rows)
     return "\n".join(lines) + "\n"
 
 
@@ -444,6 +528,11 @@ def listed_cells(text):
     return cells
 
 
+def marked_cells(text):
+    """Spare cells that the used table of a committed list names."""
+    return {line.split()[0] for line in text.splitlines() if re.match(r"spare_g\d{2}_\w+\s", line)}
+
+
 def check(path, text, result):
     problems = []
     committed_path = Path(path)
@@ -458,6 +547,15 @@ def check(path, text, result):
         problems.append(f"the DEF has {len(missing)} spare cell(s) that {path} lacks, first {missing[0]}")
     if extra:
         problems.append(f"{path} lists {len(extra)} spare cell(s) that are not in the DEF, first {extra[0]}")
+    if "used" in result:
+        used = {row[0] for row in result["used"]}
+        marked = marked_cells(committed)
+        unmarked = sorted(used - marked)
+        stale = sorted(marked - used)
+        if unmarked:
+            problems.append(f"the used list names {len(unmarked)} cell(s) that {path} does not mark as used, first {unmarked[0]}")
+        if stale:
+            problems.append(f"{path} marks {len(stale)} cell(s) as used that the used list does not name, first {stale[0]}")
     if committed != text:
         diff = list(difflib.unified_diff(committed.splitlines(), text.splitlines(), path, "from the DEF", lineterm="", n=0))
         problems.append(f"{path} differs from the list made from the DEF; first lines of the difference:\n"
@@ -472,21 +570,43 @@ def main():
     output = parser.add_mutually_exclusive_group(required=True)
     output.add_argument("--out")
     output.add_argument("--check", metavar="LIST")
+    parser.add_argument("--used", help="spare cells that a metal fix uses, one name a line")
+    parser.add_argument("--release", help="release of the fix, with --used")
+    parser.add_argument("--target", default=TARGET, help="make target named in the list")
+    parser.add_argument("--wired", action="store_true", help="fail where the DEF's wiring disagrees with --used")
     args = parser.parse_args()
+    if args.used and not args.release:
+        parser.error("--used needs --release")
+    if args.wired and not args.used:
+        parser.error("--wired needs --used")
 
     def_path = Path(args.def_file)
     if not def_path.is_file():
         sys.exit(f"spare list: no DEF at {def_path}")
     try:
         digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
-        result = build(def_path, args.lef)
-        text = document(args.def_file, digest, result)
+        result = build(def_path, args.lef, args.used)
+        used = None
+        if args.used:
+            used = {"release": args.release, "path": args.used,
+                    "digest": hashlib.sha256(Path(args.used).read_bytes()).hexdigest()}
+        text = document(args.def_file, digest, result, args.target, used)
     except ListError as error:
         sys.exit(f"spare list: {def_path}: {error}")
 
     summary = (f"{len(result['rows'])} groups, {result['cells']} cells, {result['area']:.3f} um2, "
                f"largest distance {result['by_centre'][0]:.3f} um to a group centre, "
                f"{result['by_cell'][0]:.3f} um to a spare cell")
+    if args.used:
+        summary += f", {len(result['used'])} used"
+
+    # A used list that disagrees with the DEF fails only with --wired, because
+    # a trial on an older DEF has no fix wired in.
+    wiring_problems = result.get("wiring", [])
+    for problem in wiring_problems:
+        print(f"spare list{' check' if args.check else ''}: {'FAIL' if args.wired else 'note'}, {problem}")
+    if args.wired and wiring_problems:
+        sys.exit(1)
     if args.check:
         problems = check(args.check, text, result)
         if problems:
