@@ -1,0 +1,15 @@
+Deliberate test bug: a STATUS read leaves the history, so it only grows until the ring reset.
+Caught by: saturation reset_core
+
+diff -u a/rtl/dpd_ring_node.sv b/rtl/dpd_ring_node.sv
+--- a/rtl/dpd_ring_node.sv
++++ b/rtl/dpd_ring_node.sv
+@@ -491,7 +491,7 @@
+     if (ring_rst)
+       ceiling_seen <= '0;
+     else
+-      ceiling_seen <= status_bits[5:4] | (status_read ? 2'b00 : ceiling_seen);
++      ceiling_seen <= status_bits[5:4] | ceiling_seen;
+   end
+ 
+ endmodule
