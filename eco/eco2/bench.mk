@@ -63,10 +63,12 @@ eco2-bench-verilator: $(ECO2_VERILATOR_BIN)
 
 # PLANTED FAULTS
 # Each patch under eco/eco2/faults is applied to a copy of the patched RTL,
-# and the runs that hold the history checks run on the copy. The line
-# "Caught by:" of a patch names the runs that must fail with a failure line
-# of the bench; a build error or a time-out does not count. The table goes
-# to build/eco2/tb_faults/summary.txt.
+# and the top bench's runs that hold the history checks and the unit bench
+# run on the copy. The line "Caught by:" of a patch names the runs that must
+# fail with a failure line of their own bench; a build error or a time-out
+# does not count. The unit bench counts as "unit" when both the simulator
+# and Verilator print its failure line. The table goes to
+# build/eco2/tb_faults/summary.txt.
 ECO2_FAULTS      := $(sort $(wildcard $(ECO2)/faults/*.patch))
 ECO2_FAULT_DIR   := $(ECO2_DIR)/tb_faults
 ECO2_FAULT_TESTS ?= ring reset_core reset_both saturation
@@ -74,7 +76,7 @@ ECO2_FAULT_TESTS ?= ring reset_core reset_both saturation
 eco2-bench-faults: $(ECO2_SRC)/.done
 	@test -n "$(ECO2_FAULTS)" || { echo "eco2-bench-faults: no patch in $(ECO2)/faults"; exit 1; }
 	@mkdir -p $(ECO2_FAULT_DIR)
-	@printf '%-20s %-36s %-36s %s\n' fault "must fail" "failed" verdict > $(ECO2_FAULT_DIR)/summary.txt
+	@printf '%-22s %-36s %-36s %s\n' fault "must fail" "failed" verdict > $(ECO2_FAULT_DIR)/summary.txt
 	@missed=0; \
 	for fault in $(ECO2_FAULTS); do \
 	  name=$$(basename $$fault .patch); dir=$(ECO2_FAULT_DIR)/$$name; \
@@ -85,15 +87,19 @@ eco2-bench-faults: $(ECO2_SRC)/.done
 	  $(MAKE) --no-print-directory bench BENCH_RTL="$(addprefix $$dir/,$(FLOW_RTL)) $(ECO2_MACROS)" \
 	    BENCH_FILES=$(ECO2_BENCH_FILES) BENCH_INCDIR=$(ECO2_BENCH_INCDIR) BENCH_OUT=$$dir/tb \
 	    BENCH_TESTS="$(ECO2_FAULT_TESTS)" > $$dir/bench.txt 2>&1; \
+	  $(MAKE) -k --no-print-directory eco2-unit ECO2_UNIT_RTL=$$dir/rtl ECO2_UNIT_OUT=$$dir/unit ECO2_UNIT_SEEDS=1 \
+	    > $$dir/unit.txt 2>&1; \
 	  failed=""; \
 	  for test in $(ECO2_FAULT_TESTS); do \
 	    grep -q 'BENCH FAIL' $$dir/tb/logs/$$test.log 2>/dev/null && failed="$$failed $$test"; \
 	  done; \
+	  grep -q 'CEILING UNIT FAIL' $$dir/unit/sim_seed1.log 2>/dev/null \
+	    && grep -q 'CEILING UNIT FAIL' $$dir/unit/verilator_seed1.log 2>/dev/null && failed="$$failed unit"; \
 	  verdict=caught; \
 	  for run in $$expect; do \
 	    case " $$failed " in *" $$run "*) ;; *) verdict=MISSED; missed=1;; esac; \
 	  done; \
-	  printf '%-20s %-36s %-36s %s\n' $$name "$$expect" "$${failed# }" $$verdict >> $(ECO2_FAULT_DIR)/summary.txt; \
+	  printf '%-22s %-36s %-36s %s\n' $$name "$$expect" "$${failed# }" $$verdict >> $(ECO2_FAULT_DIR)/summary.txt; \
 	done; \
 	cat $(ECO2_FAULT_DIR)/summary.txt; \
 	exit $$missed
