@@ -12,6 +12,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/dpd_adapter.toml
 ECO1_CONFIG := signoff/dpd_adapter_eco1.toml
 SPARE_CONFIG := signoff/dpd_adapter_spare.toml
+ECO2_CONFIG := signoff/dpd_adapter_eco2.toml
 SIGNOFF_OUT := build/signoff
 
 .DEFAULT_GOAL := all
@@ -30,9 +31,10 @@ include tests/views/views.mk
 include tests/gates/gates.mk
 include eco/eco1/eco.mk
 include eco/spare/spare.mk
+include eco/eco2/eco2.mk
 include grade/1250/grade.mk
 
-.PHONY: all unit function early checks check-route ci eco1-ci spare-ci signoff signoff-1175 spare-signoff picture congestion-map route-probe
+.PHONY: all unit function early checks check-route ci eco1-ci spare-ci eco2-ci signoff signoff-1175 spare-signoff eco2-signoff signoff-1.3 picture congestion-map route-probe
 
 all: views
 
@@ -63,8 +65,8 @@ check-route: route
 
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing; the routed netlist is
-# then proved equal to the RTL. Releases 1.1 and 1.2 and the 1.25 GHz grade
-# follow.
+# then proved equal to the RTL. Releases 1.1, 1.2 and 1.3 and the 1.25 GHz
+# grade follow.
 # The early constraint check runs in CI on the grade's placed design only:
 # both grades read the same constraint files, and 1.0's early check runs in
 # make signoff.
@@ -81,33 +83,45 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) eco1-ci
 	$(MAKE) spare-ci
+	$(MAKE) eco2-ci
 	$(MAKE) g1250-ci
 
-# Release 1.1: the patched copy and its bench, 1.0's own timing ECO and final
-# stage as the start, the ECO stage through routing with its router and
-# slack check, and the proof of the ECO netlist against the patched RTL.
+# Release 1.1: the patched copy, its unit bench, 1.0's own timing ECO and
+# final stage as the start, and the ECO stage through routing with its
+# router and slack check. The bench and the proof of 1.1's netlist run in
+# make signoff: release 1.3's netlist holds the ECO, and its bench holds
+# 1.1's tests.
 eco1-ci:
 	$(MAKE) eco1-src eco1-synth
-	$(MAKE) eco1-bench
 	$(MAKE) eco1-unit
 	$(MAKE) final
 	$(MAKE) eco1-layout
 	$(MAKE) eco1-check-route
-	$(MAKE) eco1-equivalence
 
 # Release 1.2: the spare stage through routing with its router, slack and
-# delta check, the spare list against the final DEF, and the proof of the
-# spare netlist against the patched RTL.
+# delta check, and the spare list against the final DEF. The proof of 1.2's
+# netlist runs in make signoff.
 spare-ci:
 	$(MAKE) spare-final
 	$(MAKE) spare-check-route
 	$(MAKE) spare-list-check
-	$(MAKE) spare-equivalence
+
+# Release 1.3: the patched copy and its short bench, the metal-only stage
+# and 1.0's final stage on it with the router, slack and delta check, the
+# flow's report check (unconstrained endpoints among them), and the proof of
+# 1.3's netlist against the patched RTL.
+eco2-ci:
+	$(MAKE) eco2-src eco2-synth
+	$(MAKE) eco2-bench-short eco2-unit
+	$(MAKE) eco2-final
+	$(MAKE) eco2-check-route
+	$(MAKE) eco2-check-flow
+	$(MAKE) eco2-equivalence
 
 # FULL SIGN-OFF
-# The 1.175 GHz line, releases 1.0, 1.1 (the ECO on 1.0's final layout) and
-# 1.2 (spare cells on 1.1's final layout), and then release 2.0, the
-# 1.25 GHz grade. Each runs even if one before it failed, and the target
+# The 1.175 GHz line, releases 1.0, 1.1 (the ECO on 1.0's final layout),
+# 1.2 (spare cells on 1.1's final layout) and 1.3 (a metal-only change on
+# 1.2's final layout), and then release 2.0, the 1.25 GHz grade. Each runs even if one before it failed, and the target
 # fails at the end if any did. The wall time and the peak memory of each part
 # and of each sign-off run go to build/signoff/usage.txt. Each release of the
 # line starts from the one before, so they run in turn. The grade runs after
@@ -128,7 +142,7 @@ signoff:
 ifeq ($(SIGNOFF_BESIDE),1)
 	@failed=""; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff > $(SIGNOFF_OUT)/release-2.0.log 2>&1 & grade=$$!; \
-	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2"; \
+	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2-1.3"; \
 	wait $$grade || failed="$$failed 2.0"; \
 	tail -n 40 $(SIGNOFF_OUT)/release-2.0.log; \
 	cat $(SIGNOFF_USAGE); \
@@ -136,7 +150,7 @@ ifeq ($(SIGNOFF_BESIDE),1)
 	echo "make signoff: every step passed"
 else
 	@failed=""; \
-	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2"; \
+	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2-1.3"; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.0"; \
 	cat $(SIGNOFF_USAGE); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
@@ -144,8 +158,8 @@ else
 endif
 
 # Every stage of 1.0 to the hand-off views, the sign-off command and the
-# project's own checks on the final layout; then the same for releases 1.1
-# and 1.2.
+# project's own checks on the final layout; then the same for releases 1.1,
+# 1.2 and 1.3.
 signoff-1175: views
 	@failed=""; \
 	$(call measure,sign-off-1.0) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
@@ -167,6 +181,7 @@ signoff-1175: views
 	$(MAKE) eco1-bench eco1-unit eco1-bench-faults || failed="$$failed eco1-bench"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
 	$(call measure,release-1.2) $(MAKE) --no-print-directory spare-signoff || failed="$$failed 1.2"; \
+	$(call measure,release-1.3) $(MAKE) --no-print-directory eco2-signoff || failed="$$failed 1.3"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1175: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-1175: every step passed"
 
@@ -181,6 +196,31 @@ spare-signoff: eco1-src
 	$(MAKE) spare-checks || failed="$$failed spare-checks"; \
 	if [ -n "$$failed" ]; then echo "make spare-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make spare-signoff: every step passed"
+
+# Release 1.3 alone, on a build that holds 1.2's final layout: the stage to
+# the hand-off views, the sign-off command, the proof, the bench with its
+# planted faults and the own checks.
+eco2-signoff: eco2-src
+	@failed=""; \
+	$(MAKE) eco2-views || failed="$$failed eco2-layout"; \
+	$(call measure,sign-off-1.3) $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco2-sign-off"; \
+	$(MAKE) eco2-equivalence || failed="$$failed eco2-equivalence"; \
+	$(MAKE) eco2-bench eco2-unit eco2-bench-faults || failed="$$failed eco2-bench"; \
+	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
+	if [ -n "$$failed" ]; then echo "make eco2-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make eco2-signoff: every step passed"
+
+# Release 1.3 from an empty build: the layouts of 1.0 to 1.2 to their views,
+# 1.2's final DEF held to the released one by the hash in its spare list,
+# then release 1.3's part.
+signoff-1.3:
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_USAGE)
+	@$(call measure,layouts-1.0-1.2) $(MAKE) --no-print-directory views eco1-views spare-views
+	@released=$$(sed -n '2s/.*SHA-256 \([0-9a-f]*\).*/\1/p' $(SPARE_LIST)); built=$$(sha256sum $(SPARE_DEF) | cut -d ' ' -f 1); \
+	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
+	  echo "signoff-1.3: FAIL, $(SPARE_DEF) ($$built) is not release 1.2's final DEF ($$released, $(SPARE_LIST))"; exit 1; fi; \
+	echo "signoff-1.3: $(SPARE_DEF) is release 1.2's final DEF (SHA-256 $$built)"
+	@$(call measure,release-1.3) $(MAKE) --no-print-directory eco2-signoff; status=$$?; cat $(SIGNOFF_USAGE); exit $$status
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the latest layout and reduced in size.

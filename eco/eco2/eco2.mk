@@ -213,3 +213,4 @@ eco2-picture: $(ECO2_FINAL_DB)
 -include $(ECO2)/masks.mk
 -include $(ECO2)/list.mk
 -include eco/eco2/bench.mk
+-include $(ECO2)/unit.mk
