@@ -197,12 +197,13 @@ spare-signoff: eco1-src
 	if [ -n "$$failed" ]; then echo "make spare-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make spare-signoff: every step passed"
 
-# Release 1.3 alone, on a build that holds 1.2's final layout: the stage to
-# the hand-off views, the sign-off command, the proof, the bench with its
+# Release 1.3 alone, on a build that holds 1.2's final layout: the
+# reference synthesis (the sign-off's files.synth), the stage to the
+# hand-off views, the sign-off command, the proof, the benches with their
 # planted faults and the own checks.
 eco2-signoff: eco2-src
 	@failed=""; \
-	$(MAKE) eco2-views || failed="$$failed eco2-layout"; \
+	$(MAKE) eco2-synth eco2-views || failed="$$failed eco2-layout"; \
 	$(call measure,sign-off-1.3) $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco2-sign-off"; \
 	$(MAKE) eco2-equivalence || failed="$$failed eco2-equivalence"; \
 	$(MAKE) eco2-bench eco2-unit eco2-bench-faults || failed="$$failed eco2-bench"; \
