@@ -216,6 +216,63 @@ A metal-only fix uses a group as follows:
   places, fill included), the placement, the pins and the outline against
   1.2's final layout.
 
+Release 1.3, ceiling history
+----------------------------
+
+Release 1.3 adds bits 8 and 9 to ``STATUS`` (specification, section "Ceiling
+history in STATUS (release 1.3)"), made as a fix after first silicon would
+be: on release 1.2's routed layout, with its spare cells, by metal and via
+changes alone. The chip takes it in place of 1.2:
+
+* The base layers are 1.2's. No cell was added, removed, moved or resized,
+  and fill stays. The masks that change are M2 to M7 and V1 to V6; every
+  layer below M1 (V0 included), M1 itself, V7, M8, V8 and M9 are equal to
+  1.2's (``make eco2-masks``, which fails on a differing base layer).
+* The abstract is unchanged. The LEF of 1.3 equals 1.2's byte for byte
+  (``make eco2-check-views``), and so do the outline, the pins and the
+  straps. ``make eco2-views`` writes the netlist, SPEF, Liberty and SDC into
+  ``build/eco2/flow/views/``.
+* Software sees the change in ``STATUS`` alone (interface notes,
+  "Registers"). Any read of ``STATUS`` clears both bits, so a driver that
+  polls ``STATUS`` for its other bits must keep what it read. The first read
+  after a ring reset alone can return 1, and a band stopped after an update
+  at the ceiling reads 1 at every poll. ``ID`` is unchanged, so a register
+  read cannot tell 1.3 from 1.2 until a ceiling has occurred.
+* The fix uses 18 spare cells: 11 of group 66 (both flops among them), 7 of
+  group 57 and the ``OAI22x1`` of groups 65 and 56. Release 1.3's spare list
+  (Macquarie-DPD spare cells, release 1.3) marks them and gives their output
+  nets; the other 1,062 spare cells stay as they were. Two of 1.1's cells in
+  the ring node (``eco1_skipped8`` and ``eco1_skipped9``) lost their output
+  net to the fix and stay on the base layers.
+* The two new flops are clocked from the ungated ``ring_clk`` leaf
+  ``clknet_leaf_23_ring_clk``, and group 66's gate stays a spare. Both are on
+  chain 16, which now holds 648 flops ahead of ``u_ring.u_node.rx_armed``
+  and is still not inverted from end to end. Chains 0 to 15 are 1.2's.
+* The sign-off of 1.3 is ``signoff/dpd_adapter_eco2.toml``, with the locked
+  limits of the block and a frozen comparison with 1.2's final layout
+  (base layers, placement, pins, pin order, outline and the M8, M9 and V8
+  wires). Its record is the run record "Release 1.3: ceiling history".
+
+.. list-table:: Scan chains of release 1.3
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - End to end
+   * - 0 to 6
+     - ``clk``
+     - 1,200
+     - not inverted
+   * - 7 to 15
+     - ``clk``
+     - 1,199
+     - inverted
+   * - 16
+     - ``ring_clk``
+     - 648
+     - not inverted
+
 Views
 -----
 

@@ -259,3 +259,34 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,599
      - ``spare.rst``
+   * - release 1.3, first routed delta
+     - 215c430
+     - metal-only stage, final stage, GDS
+     - +18.83 (flow, both corners)
+     - 0
+     - +6.62 (flow)
+     - incremental
+     - 0 router
+     - 16,599
+     - ``eco2.rst``
+   * - release 1.3, trial, five ``--only`` checks
+     - 215c430
+     - frozen, lvs, rtl, constrained PASS; equiv FAIL (146 multiplier
+       registers undecided)
+     -
+     -
+     -
+     -
+     - 0 shorts, 0 opens
+     - 16,599
+     - ``eco2.rst``
+   * - release 1.3, proof with spare names, then with the name map
+     - 215c430, b97c9d2
+     - undecided after 1,113 s (no register pairing), then proved in 213 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco2.rst``

@@ -49,6 +49,21 @@ layout, SRAMs in blue.
 
 ![Spare groups](runs/spare_groups.png)
 
+Release 1.3 adds two sticky bits to `STATUS`: bit 8 (9) reads 1 when band 0
+(1) has been at the ceiling since the last read of `STATUS` or the ring
+reset, so that firmware that polls every few milliseconds sees every wind-up
+episode. It is made as a fix after first silicon would be, on 1.2's routed
+layout by metal and via changes alone: 18 spare cells of groups 66, 57, 65
+and 56 and 42 rerouted nets. No cell is added, removed, moved or resized,
+the base layers are 1.2's, and the masks that change are M2 to M7 and V1 to
+V6. The patches and the scripted stage are in `eco/eco2/`, the run record is
+`runs/eco2.rst`, and the spare list of 1.3 is `doc/spare_cells_1.3.rst`. The
+picture below (`runs/eco2_region.png`, `make eco2-picture`, design files of
+5edd4cb) shows the used spare cells and the changed nets over the ring
+node's region.
+
+![Release 1.3 change](runs/eco2_region.png)
+
 ## Status
 
 **Release 1.2 (spare cells), recorded run: SIGNOFF PASS** (28 checks;
@@ -308,8 +323,12 @@ the constraints read; the grade's targets set 800. Other targets:
 | `make g1250-early`, `g1250-check-route`, `g1250-equivalence` | the grade's early constraint check, router and slack check, and the proof of its last netlist against the patched RTL |
 | `make g1250-checks` | the grade's own checks: floorplan against the released one and the area budget, scan shift, reset check, cells, power ratios at 800 ps, layout reports, pin map, views against 1.1's LEF, with their planted faults |
 | `make g1250-path-classes` | setup path classes of 1.1's layout at 851 and 800 ps and of the grade's at 800 ps |
-| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks (1.0's early constraint check among them) for 1.0, then 1.1, then 1.2, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all four |
-| `make signoff-1175`, `spare-signoff` | the 1.175 GHz line alone (1.0, 1.1 and 1.2), and 1.2's part alone on a build that holds 1.1's final layout |
+| `make signoff` | every stage from a clean checkout, the full sign-off run and the own checks (1.0's early constraint check among them) for 1.0, then 1.1, then 1.2, then 1.3, then 2.0, with wall time and peak memory in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records all five |
+| `make eco2-src`, `eco2-synth`, `eco2-bench`, `eco2-unit`, `eco2-bench-faults` | release 1.3: the patched copy under `build/eco2/src`, its synthesis with 1.0's script (the reference), the patched bench, the ring node's unit bench, and twelve planted faults |
+| `make eco2-layout`, `eco2-views`, `eco2-picture` | the metal-only stage on 1.2's final database, 1.0's final stage, GDS and views on it (`build/eco2/flow`), and `runs/eco2_region.png` |
+| `make eco2-check-route`, `eco2-equivalence`, `eco2-masks`, `eco2-list`, `eco2-checks` | the stage's router, slack and delta check, the proof of 1.3's netlist against the patched RTL, the layer-by-layer comparison with 1.2's GDS, the spare list `doc/spare_cells_1.3.rst`, and 1.3's own checks with their planted faults |
+| `make signoff-1175`, `spare-signoff`, `eco2-signoff` | the 1.175 GHz line alone (1.0, 1.1, 1.2 and 1.3), 1.2's part alone on a build that holds 1.1's final layout, and 1.3's part alone on a build that holds 1.2's |
+| `make signoff-1.3` | release 1.3 from an empty build: the layouts of 1.0 to 1.2, 1.2's final DEF held to the released one (the hash in `doc/spare_cells.rst`), then 1.3's part |
 
 `build/` is a plain folder in a clean checkout. `THREADS` (default 4) pins the
 thread count of every tool run.
@@ -335,9 +354,9 @@ NumPy for the model.
 | `model/` | the bit-exact reference model and its checks |
 | `constraints/` | SDC by mode |
 | `flow/` | one layout script a stage, and their make fragments |
-| `eco/` | release 1.1's patches and ECO stage (`eco1/`), release 1.2's spare stages, list and checks (`spare/`) |
+| `eco/` | release 1.1's patches and ECO stage (`eco1/`), release 1.2's spare stages, list and checks (`spare/`), release 1.3's patches, metal-only stage, benches and checks (`eco2/`) |
 | `grade/` | the 1.25 GHz grade's settings, targets and checks (`1250/`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface notes, design review, integration notes, pin map, spare list |
+| `doc/` | specification, interface notes, design review, integration notes, pin map, spare lists of 1.2 and 1.3 |
 | `runs/` | run table, run records, report excerpts and the layout picture |
