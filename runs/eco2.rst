@@ -70,9 +70,9 @@ the touched nets, and no repair ran.
 
 .. image:: eco2_region.png
 
-The picture (``make eco2-picture``, design files of 5edd4cb) shows the ring
-node's region with the used spare cells and the changed nets highlighted,
-other wires hidden.
+The picture (``make eco2-picture`` on the development build's final DEF,
+delta stage of 215c430) shows the used spare cells (red) and the changed
+nets (yellow) over the ring node's region, other wires hidden.
 
 Trial on the first routed delta
 -------------------------------

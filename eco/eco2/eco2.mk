@@ -207,7 +207,7 @@ eco2-picture: $(ECO2_FINAL_DB)
 	@mkdir -p $(ECO2_DIR)/picture
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO2_DEF) USED=$(ECO2_USED) NETS=$(ECO2_FLOW)/eco/touched_nets.txt \
 	  IMAGE=$(ECO2_DIR)/picture/region.png openroad -gui -no_init -exit $(ECO2)/picture.tcl > $(ECO2_DIR)/picture/picture.log 2>&1
-	convert $(ECO2_DIR)/picture/region.png -resize 60% -colors 32 runs/eco2_region.png
+	convert $(ECO2_DIR)/picture/region.png -resize 40% -colors 32 runs/eco2_region.png
 
 -include $(ECO2)/checks.mk
 -include $(ECO2)/masks.mk

@@ -20,8 +20,9 @@ proc names_in {file} {
 }
 
 # USED CELLS AND CHANGED NETS
-# Used spare cells in the first highlight colour, the nets of the change in
-# the second; the picture's area is their bounding box with a margin.
+# Used spare cells and the nets of the change in two highlight colours; the
+# picture's area is the bounding box of the used cells and of every cell on
+# those nets, with a margin.
 set x0 1e18
 set y0 1e18
 set x1 -1e18
@@ -29,7 +30,7 @@ set y1 -1e18
 foreach name [names_in $::env(USED)] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "picture: no cell $name" }
-    select -type Inst -name $name -highlight 0
+    select -type Inst -name $name -highlight 3
     set box [$inst getBBox]
     set x0 [expr {min($x0, [$box xMin])}]
     set y0 [expr {min($y0, [$box yMin])}]
@@ -40,6 +41,13 @@ foreach name [names_in $::env(NETS)] {
     if {[$block findNet $name] eq "NULL"} { error "picture: no net $name" }
     if {[string match clknet_* $name] || [string match scan_en* $name] || [string match spare_g*_lo $name]} continue
     select -type Net -name $name -highlight 1
+    foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
 }
 set dbu [$block getDefUnits]
 set margin [expr {6 * $dbu}]

@@ -58,9 +58,9 @@ and 56 and 42 rerouted nets. No cell is added, removed, moved or resized,
 the base layers are 1.2's, and the masks that change are M2 to M7 and V1 to
 V6. The patches and the scripted stage are in `eco/eco2/`, the run record is
 `runs/eco2.rst`, and the spare list of 1.3 is `doc/spare_cells_1.3.rst`. The
-picture below (`runs/eco2_region.png`, `make eco2-picture`, design files of
-5edd4cb) shows the used spare cells and the changed nets over the ring
-node's region.
+picture below (`runs/eco2_region.png`, `make eco2-picture` on the final DEF
+of the delta stage of 215c430) shows the used spare cells (red) and the
+changed nets (yellow) over the ring node's region.
 
 ![Release 1.3 change](runs/eco2_region.png)
 
