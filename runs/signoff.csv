@@ -62,6 +62,27 @@ dpd_adapter_eco1,synth_cells,81490
 dpd_adapter_eco1,timed_endpoints,87841
 dpd_adapter_eco1,update_cycles_over_bound,-27
 dpd_adapter_eco1,wire_length_um,639168
+dpd_adapter_eco2,bench_lanes,2
+dpd_adapter_eco2,bench_quarter_cycles,2576
+dpd_adapter_eco2,bench_quarter_train_from_ns,5776
+dpd_adapter_eco2,bench_quarter_train_to_ns,30485
+dpd_adapter_eco2,bench_train_from_ns,5566
+dpd_adapter_eco2,bench_train_to_ns,30839
+dpd_adapter_eco2,bench_update_cycles,617
+dpd_adapter_eco2,cell_area_um2,16598.7
+dpd_adapter_eco2,core_area_um2,33310.6
+dpd_adapter_eco2,die_area_um2,35006.6
+dpd_adapter_eco2,excepted_endpoints,1502
+dpd_adapter_eco2,exceptions,14
+dpd_adapter_eco2,hold_slack_ns,0.006065
+dpd_adapter_eco2,max_delays_ns,0.851
+dpd_adapter_eco2,period_ns,0.851
+dpd_adapter_eco2,power_mw,142.261
+dpd_adapter_eco2,setup_slack_ns,0.027312
+dpd_adapter_eco2,synth_cells,81697
+dpd_adapter_eco2,timed_endpoints,87849
+dpd_adapter_eco2,update_cycles_over_bound,-27
+dpd_adapter_eco2,wire_length_um,641067
 dpd_adapter_spare,bench_lanes,2
 dpd_adapter_spare,bench_quarter_cycles,2576
 dpd_adapter_spare,bench_quarter_train_from_ns,5776
