@@ -20,7 +20,7 @@ ECO2_FAULT_GATE    ?= spare_g66_icg
 ECO2_FAULT_CLOCKED ?= spare_g66_ff0 spare_g66_ff1
 
 ECO2_PLANT := python3 eco/eco2/used_fault.py
-ECO2_FAULTS = $(ECO2_CHECKS)/faults
+ECO2_FAULT_COPIES = $(ECO2_CHECKS)/faults
 
 .PHONY: eco2-floorplan-check eco2-floorplan-fault eco2-scan-check eco2-scan-fault eco2-xcheck-netlist eco2-xcheck-fault
 
@@ -46,7 +46,7 @@ eco2_floorplan_other_unlinked  := spare problems\| problems, such as
 
 # Arguments: fault name. Sets failed.
 define eco2_floorplan_judge
-$(call eco2_floorplan_run,$(ECO2_FAULTS)/$(1)/dpd_adapter.def) > $(ECO2_CHECKS)/floorplan/$(1).txt; status=$$?; \
+$(call eco2_floorplan_run,$(ECO2_FAULT_COPIES)/$(1)/dpd_adapter.def) > $(ECO2_CHECKS)/floorplan/$(1).txt; status=$$?; \
 if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL ' $(ECO2_CHECKS)/floorplan/$(1).txt) -eq 1 ] \
   && grep -q '^FAIL scan: .*$(eco2_floorplan_expect_$(1))' $(ECO2_CHECKS)/floorplan/$(1).txt \
   && ! grep -q '^FAIL scan: .*\($(eco2_floorplan_other_$(1))\)' $(ECO2_CHECKS)/floorplan/$(1).txt; then \
@@ -59,8 +59,8 @@ endef
 
 eco2-floorplan-fault:
 	@test -f $(ECO2_FINAL)/dpd_adapter.def || { echo "eco2-floorplan-fault: no DEF at $(ECO2_FINAL)/dpd_adapter.def"; exit 1; }
-	@mkdir -p $(ECO2_CHECKS)/floorplan $(ECO2_FAULTS)/d_moved $(ECO2_FAULTS)/unlinked
-	@failed=""; copy=$(ECO2_FAULTS)/d_moved/dpd_adapter.def; \
+	@mkdir -p $(ECO2_CHECKS)/floorplan $(ECO2_FAULT_COPIES)/d_moved $(ECO2_FAULT_COPIES)/unlinked
+	@failed=""; copy=$(ECO2_FAULT_COPIES)/d_moved/dpd_adapter.def; \
 	sed -e 's/ ( $(SPARE_FAULT_FLOP) D )//' \
 	  -e 's/^\( *- $(SPARE_FAULT_NET) ( PIN $(SPARE_FAULT_NET) )\)/\1 ( $(SPARE_FAULT_FLOP) D )/' \
 	  $(ECO2_FINAL)/dpd_adapter.def > $$copy || exit 1; \
@@ -68,7 +68,7 @@ eco2-floorplan-fault:
 	  || ! grep -q '^ *- $(SPARE_FAULT_NET) ( PIN $(SPARE_FAULT_NET) ) ( $(SPARE_FAULT_FLOP) D )' $$copy; then \
 	  echo "eco2-floorplan-fault: d_moved: FAIL, the move of $(SPARE_FAULT_FLOP)/D onto $(SPARE_FAULT_NET) does not apply"; failed="$$failed d_moved"; \
 	else $(call eco2_floorplan_judge,d_moved) fi; \
-	if $(ECO2_PLANT) unlink $(ECO2_FINAL)/dpd_adapter.def $(ECO2_FAULTS)/unlinked/dpd_adapter.def \
+	if $(ECO2_PLANT) unlink $(ECO2_FINAL)/dpd_adapter.def $(ECO2_FAULT_COPIES)/unlinked/dpd_adapter.def \
 	  --flop $(ECO2_FAULT_FLOP) --tie $(ECO2_FAULT_TIE); then $(call eco2_floorplan_judge,unlinked) \
 	else failed="$$failed unlinked"; fi; \
 	test -z "$$failed" || { echo "eco2-floorplan-fault: FAIL, not caught:$$failed"; exit 1; }; \
@@ -102,7 +102,7 @@ eco2-scan-check:
 eco2-scan-fault:
 	@test -f $(ECO2_FINAL)/dpd_adapter.v || { echo "eco2-scan-fault: no netlist at $(ECO2_FINAL)/dpd_adapter.v"; exit 1; }
 	@$(eco2_scan_lengths)
-	@rm -rf $(ECO2_CHECKS)/scan_fault && mkdir -p $(ECO2_CHECKS)/scan_fault/pattern $(ECO2_CHECKS)/scan_fault/unlinked $(ECO2_FAULTS)/unlinked
+	@rm -rf $(ECO2_CHECKS)/scan_fault && mkdir -p $(ECO2_CHECKS)/scan_fault/pattern $(ECO2_CHECKS)/scan_fault/unlinked $(ECO2_FAULT_COPIES)/unlinked
 	@out=$(ECO2_CHECKS)/scan_fault; failed=""; \
 	if python3 tests/scan/scan_chains.py $(ECO2_FINAL)/dpd_adapter.v --spare 'u_ring.u_node.*' \
 	  --hex $$out/pattern/chains.hex --report $$out/pattern/chains.txt > $$out/pattern/trace.txt; then \
@@ -110,9 +110,9 @@ eco2-scan-fault:
 	elif grep -q 'spare flop .* is on chain' $$out/pattern/trace.txt; then \
 	  echo "eco2-scan-fault: pattern: PASS, $$(grep -m 1 'spare flop' $$out/pattern/trace.txt)"; \
 	else cat $$out/pattern/trace.txt; echo "eco2-scan-fault: pattern: FAIL, the trace failed for another reason"; failed="$$failed pattern"; fi; \
-	if ! $(ECO2_PLANT) unlink $(ECO2_FINAL)/dpd_adapter.v $(ECO2_FAULTS)/unlinked/dpd_adapter.v --flop $(ECO2_FAULT_FLOP) --tie $(ECO2_FAULT_TIE); then \
+	if ! $(ECO2_PLANT) unlink $(ECO2_FINAL)/dpd_adapter.v $(ECO2_FAULT_COPIES)/unlinked/dpd_adapter.v --flop $(ECO2_FAULT_FLOP) --tie $(ECO2_FAULT_TIE); then \
 	  failed="$$failed unlinked"; \
-	elif $(ECO2_SCAN_TRACE) $(ECO2_FAULTS)/unlinked/dpd_adapter.v --stitch-log $(ECO2_SCAN_LENGTHS) \
+	elif $(ECO2_SCAN_TRACE) $(ECO2_FAULT_COPIES)/unlinked/dpd_adapter.v --stitch-log $(ECO2_SCAN_LENGTHS) \
 	  --hex $$out/unlinked/chains.hex --report $$out/unlinked/chains.txt > $$out/unlinked/trace.txt; then \
 	  echo "eco2-scan-fault: unlinked: FAIL, the trace passed a used flop on no chain"; failed="$$failed unlinked"; \
 	elif grep -q '^scan-check: used spare flop $(ECO2_FAULT_FLOP) is on no chain' $$out/unlinked/trace.txt \
@@ -150,7 +150,7 @@ eco2-xcheck-netlist: eco2-src
 # Arguments: fault name, gate. Sets failed.
 define eco2_xcheck_judge
 out=$(ECO2_CHECKS)/xcheck_fault/$(1); \
-( $(call eco2_xcheck_run,$(ECO2_FAULTS)/$(1)/dpd_adapter.v,$$out) ) > $$out.txt 2>&1; status=$$?; \
+( $(call eco2_xcheck_run,$(ECO2_FAULT_COPIES)/$(1)/dpd_adapter.v,$$out) ) > $$out.txt 2>&1; status=$$?; \
 log=$$out/netlist/$(1).log; \
 grep -h '^xcheck_gates: ' $$out.txt; \
 first=$$(grep -m 1 -F 'clock gate not held open in reset: xcheck_tb.dut.$(2).u_xcheck_probe' $$log 2>/dev/null); \
@@ -164,13 +164,13 @@ endef
 
 eco2-xcheck-fault: eco2-src
 	@test -f $(ECO2_FINAL)/dpd_adapter.v || { echo "eco2-xcheck-fault: no netlist at $(ECO2_FINAL)/dpd_adapter.v"; exit 1; }
-	@rm -rf $(ECO2_CHECKS)/xcheck_fault $(ECO2_FAULTS)/clock_moved $(ECO2_FAULTS)/used_gated
-	@mkdir -p $(ECO2_CHECKS)/xcheck_fault $(ECO2_FAULTS)/clock_moved $(ECO2_FAULTS)/used_gated
+	@rm -rf $(ECO2_CHECKS)/xcheck_fault $(ECO2_FAULT_COPIES)/clock_moved $(ECO2_FAULT_COPIES)/used_gated
+	@mkdir -p $(ECO2_CHECKS)/xcheck_fault $(ECO2_FAULT_COPIES)/clock_moved $(ECO2_FAULT_COPIES)/used_gated
 	@failed=""; \
-	if python3 eco/spare/move_clock.py $(ECO2_FINAL)/dpd_adapter.v $(ECO2_FAULTS)/clock_moved/dpd_adapter.v \
+	if python3 eco/spare/move_clock.py $(ECO2_FINAL)/dpd_adapter.v $(ECO2_FAULT_COPIES)/clock_moved/dpd_adapter.v \
 	  $(SPARE_FAULT_GATE) --spare '$(SPARE_CELLS)'; then $(call eco2_xcheck_judge,clock_moved,$(SPARE_FAULT_GATE)) \
 	else failed="$$failed clock_moved"; fi; \
-	if $(ECO2_PLANT) clock $(ECO2_FINAL)/dpd_adapter.v $(ECO2_FAULTS)/used_gated/dpd_adapter.v \
+	if $(ECO2_PLANT) clock $(ECO2_FINAL)/dpd_adapter.v $(ECO2_FAULT_COPIES)/used_gated/dpd_adapter.v \
 	  --gate $(ECO2_FAULT_GATE) $(addprefix --flop ,$(ECO2_FAULT_CLOCKED)); then $(call eco2_xcheck_judge,used_gated,$(ECO2_FAULT_GATE)) \
 	else failed="$$failed used_gated"; fi; \
 	test -z "$$failed" || { echo "eco2-xcheck-fault: FAIL, not caught:$$failed"; exit 1; }; \
