@@ -248,10 +248,19 @@ changes alone. The chip takes it in place of 1.2:
   ``clknet_leaf_23_ring_clk``, and group 66's gate stays a spare. Both are on
   chain 16, which now holds 648 flops ahead of ``u_ring.u_node.rx_armed``
   and is still not inverted from end to end. Chains 0 to 15 are 1.2's.
+* The timing of 1.3 is 1.2's within 0.3 ps on ``clk`` (setup +27.3 ps at
+  SS, hold +6.1 ps at FF, sign-off of the recorded run), and the mean
+  ``ring_clk`` arrival moves by 0.1 ps with the two history flops on their
+  ungated leaf. The view check loads 1.3's Liberty views in a top and holds
+  them to 1.3's own timing.
 * The sign-off of 1.3 is ``signoff/dpd_adapter_eco2.toml``, with the locked
   limits of the block and a frozen comparison with 1.2's final layout
   (base layers, placement, pins, pin order, outline and the M8, M9 and V8
   wires). Its record is the run record "Release 1.3: ceiling history".
+  Release 1.3 is not signed off: the sign-off's equivalence check leaves
+  146 multiplier product registers undecided against the resynthesized
+  reference, and the project's equivalence proof of 1.3's netlist against
+  the patched RTL stands in (``signoff/pending``).
 
 .. list-table:: Scan chains of release 1.3
    :header-rows: 1

@@ -228,6 +228,122 @@ the full sign-off ran:
 
 The trial's frozen check counted 47 rerouted nets.
 
+Sign-off
+--------
+
+The recorded run, ``make signoff-1.3 SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=8`` on a clean checkout of c3e9013 with ``build/`` a new
+empty folder, rebuilt the layouts of 1.0 to 1.2 in 505 s, found 1.2's final
+DEF equal to the released one (the hash in ``doc/spare_cells.rst``), and
+ran 1.3's stage and sign-off. It was the first full sign-off run of 1.3
+(2,924 s, peak 27.5 GB with eight jobs)::
+
+    PASS  frozen       8 of 8 items passed, 185 s
+    PASS  lvs          7 of 7 items passed, 324 s
+    PASS  slack        36 of 36 items passed, 424 s
+    PASS  rtl          7 of 7 items passed, 1253 s
+    PASS  constrained  19 of 19 items passed, 1430 s
+    PASS  clocks       16 of 16 items passed, 1431 s
+    PASS  drc          3 of 3 items passed, 2299 s
+    PASS  gatesim      24 of 24 items passed, 2798 s
+    OPEN  equiv        5 of 6 items passed, 2812 s
+            error registers: 146 of 19845 registers' next states are undecided: g_lane[0].u_lane.prod_k1[29], ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2907 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dpd_adapter_eco2 (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, release 1.2 (release run) and 1.3 (recorded run)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Setup, func at SS
+     - +27.54 ps
+     - +27.31 ps
+   * - Hold, func at FF
+     - +6.07 ps
+     - +6.07 ps
+   * - Shift, setup at SS and hold at FF
+     - +394.97 / +6.07 ps
+     - +394.75 / +6.07 ps
+   * - Clock slew, skew, port skew (SS)
+     - 31.19, 47.16, 17.61 ps
+     - 31.18, 47.46, 17.61 ps
+   * - Mean clock arrival, clk and ring_clk (SS)
+     - 371.34, 192.18 ps
+     - 371.33, 192.27 ps
+   * - Clock tree pins
+     - 19,857
+     - 19,859
+   * - Static IR drop, VDD and VSS
+     - 1.64%, 1.06%
+     - 1.64%, 1.06%
+   * - Power
+     - 142.261 mW
+     - 142.261 mW
+   * - Wire length, vias
+     - 640,622 um, 1,029,063
+     - 641,067 um, 1,029,348
+   * - Frozen check
+     - 1,080 added, 392 nets rerouted
+     - 0 added, removed, moved, resized; 47 nets rerouted (at most 88)
+   * - Mutants, gatesim
+     - 26 of 30, 16 of 20; 24 of 24
+     - 26 of 30, 16 of 20; 24 of 24
+
+The ``clk`` figures lie within 0.3 ps of 1.2's. The worst setup path is
+1.2's (``cap0_tvalid`` into ``u_capture0.u_gate.u_icg/ENA``), 0.23 ps
+tighter; its cause was not traced, since it lies within the 1 ps that the
+plan allows. The worst hold path is 1.2's and unchanged. The clock tree
+gains the two history flops, on ``clknet_leaf_23_ring_clk``, which moves
+the mean ``ring_clk`` arrival by 0.1 ps. The drc check drew 76 of the die's
+378 windows, as for every release; whether one of them covers the ring
+node's region was not determined.
+
+Own checks
+----------
+
+The recorded run went on with the proof (PASS, 181 s), the patched bench
+(twelve runs), the unit bench (407 checks, two seeds in each simulator),
+the twelve planted faults (all caught, the unit bench among the runs that
+catch each) and ``make eco2-checks``:
+
+* stage check and its two faults (a hold miss, a moved cell);
+* masks against 1.2's GDS, and the planted gate-layer box, metal box,
+  unknown layer and missing GDS;
+* 1.3's spare list against the final DEF and the used list, and three
+  stale copies;
+* floorplan check: ``142 spare flops (spare_g*) apart from the chains, 142
+  pass; 2 used spare flops on the chains, 2 pass``, chain 16 at 648;
+* reset check on 1.3's netlist: 72 of 72 spare gates probed, 71 exempt as
+  driving spare flops alone and group 66's as driving no cell, 10.6 s;
+* scan trace and shift through all 17 chains (``19981 scan flops in 17
+  chains``, chain 16 at 648, 142 spare flops on no chain, 2 used ones on
+  chain 16);
+* cells: SLVT 18.1%, 19,835 of 19,981 flops behind clock gates (99.3%);
+* power ratios from three new power runs on 1.3's routed database: idle
+  8.7%, quarter rate 29.1% (25.238, 7.352 and 2.203 mW);
+* layout reports of the final stage (8 of 8), pin map equal to
+  ``doc/pin_map.rst``, views with the LEF identical to 1.2's, and their
+  eight faults.
+
+The floorplan, reset and scan fault targets failed in the recorded run. The
+own checks' make file named the folder of its planted layout copies
+``ECO2_FAULTS``, and the bench's make file, read after it, gave that name
+to its list of fault patches, so the targets made folders out of the
+patch files in the checkout and found no copy. The name became
+``ECO2_FAULT_COPIES`` (4daa483), and the three targets then passed on the
+recorded build in 97 s::
+
+    eco2-floorplan-fault: PASS, both faults failed the scan item
+    eco2-xcheck-fault: used_gated: PASS, XCHECK FAIL [reset while idle] clock gate not held open in reset: xcheck_tb.dut.spare_g66_icg.u_xcheck_probe latches ENA 0 SE 0 at 11.300 ns
+    eco2-scan-fault: unlinked: PASS, scan-check: used spare flop spare_g66_ff1 is on no chain
+
+The whole run took 4,542 s: layouts of 1.0 to 1.2 505 s, 1.3's part
+4,038 s (sign-off 2,924 s), peak 27.6 GB.
+
 Masks
 -----
 
@@ -254,6 +370,10 @@ What failed on the way
 
 * The proof with the spare names (above).
 * The sign-off's equiv on the multipliers (above), which stays open.
+* The first recorded run (5edd4cb) was stopped in its sign-off: on the empty
+  build the reference synthesis had not been made, so equiv found no
+  ``files.synth``. ``eco2-signoff`` now builds it first (c3e9013).
+* The floorplan, reset and scan fault targets of the recorded run (above).
 * The own reset check's gate scan held group 66's gate to the held-open rule
   once the two flops had left it, since it exempted a spare gate only where
   its gated clock drives spare flops. A spare gate whose gated clock reaches

@@ -290,3 +290,26 @@ in ``func`` mode unless the stage says otherwise.
      -
      -
      - ``eco2.rst``
+   * - release 1.3, first recorded run (stopped)
+     - 5edd4cb
+     - sign-off of 1.3 without the reference synthesis (equiv: no
+       ``files.synth``); stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco2.rst``
+   * - release 1.3, recorded run (``make signoff-1.3``, build empty)
+     - c3e9013
+     - SIGNOFF OPEN, 27 checks passed, equiv open (``tool:`` row); own
+       checks pass but three fault targets (make variable clash, passed
+       after 4daa483)
+     - +27.3
+     - 0
+     - +6.1 (FF)
+     - incremental
+     - 0 router, 0 judged in the deck
+     - 16,599
+     - ``eco2.rst``

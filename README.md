@@ -66,6 +66,33 @@ changed nets (yellow) over the ring node's region.
 
 ## Status
 
+**Release 1.3 (ceiling history, metal-only on 1.2), recorded run: SIGNOFF
+OPEN, not signed off.** `make signoff-1.3 SIGNOFF_FLAGS=--record THREADS=8
+SIGNOFF_THREADS=8` on a clean checkout of c3e9013 with `build/` empty
+rebuilt the layouts of 1.0 to 1.2 (1.2's final DEF equal to the released
+one), made 1.3's stage and ran its sign-off: 27 checks passed and equiv
+stayed open (lock, antenna, rebuilt, levels, faults and record not
+applicable). The equiv check leaves 146 multiplier product registers
+undecided against the resynthesized reference (the `tool:` row in
+`signoff/pending`); 1.3 keeps those multipliers from 1.0's synthesis cell
+for cell, and the equivalence checker's proof of 1.3's netlist against the
+patched RTL stands in (`make eco2-equivalence`, proved in 181 s in the
+recorded run). Figures of 1.3: setup +27.3 ps at SS, hold +6.1 ps at FF (1.2:
++27.5 and +6.1), shift +394.8/+6.1 ps, clock slew 31.2 ps, port skew
+17.6 ps, IR 1.64% (VDD) and 1.06% (VSS), 142.26 mW, update interval 617,
+frozen check 0 cells added, removed, moved or resized, base layers and the
+M8, M9 and V8 wires unchanged, 47 nets rerouted (bound 88), mutants 26 of
+30 and 16 of 20, gatesim 24 of 24; sign-off 2,924 s, peak 27.5 GB. Of the
+own checks, the proof, both benches (12 of 12 planted faults caught), the
+stage check, masks (M2 to M7 and V1 to V6 change), spare list, floorplan,
+reset and scan checks, cells (SLVT 18.1%, 99.3% of flops gated), power
+ratios (8.7% and 29.1%), layout reports, pin map and views (LEF equal to
+1.2's) passed; the floorplan, reset and scan fault targets failed there on
+a make variable that the bench's fault list shared, and passed on the same
+build once it was renamed (4daa483).
+
+RELEASE13_PLACEHOLDER
+
 **Release 1.2 (spare cells), recorded run: SIGNOFF PASS** (28 checks;
 lock, antenna, rebuilt, levels, faults and record not applicable).
 `make signoff-1175 SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_THREADS=8` from a
@@ -186,6 +213,7 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 | Power ratios | pass: idle 8.7%, quarter rate 29.1% (`runs/power.rst`) |
 | Release 1.1 (ECO) | signed off; spec, patches, ECO stage, views, own checks (`runs/eco1.rst`) |
 | Release 1.2 (spare cells) | signed off; spec, spare stages, list, views, own checks (`runs/spare.rst`) |
+| Release 1.3 (ceiling history, metal-only) | not signed off: SIGNOFF OPEN on equiv (146 multiplier registers undecided, a `tool:` row; the proof stands in); spec, patches, benches, metal-only stage, masks, spare list, views, own checks (`runs/eco2.rst`) |
 | CI | 1,836 s on a clean checkout of f597172 with two long runs beside it; 1,610 s in CI's own run of cad7e08, before the release 1.2 steps (`runs/ci.rst`) |
 
 Open, and listed as weaknesses rather than misses:
@@ -248,27 +276,28 @@ recorded run (`runs/eco1.rst`, `runs/eco1_checks.rst`), and release 2.0's
 from its recorded run on commit c8f919e, whose figures equal those of the
 grade's first full sign-off run (`runs/grade_1250.rst`), and release 1.2's
 from its recorded run on commit f597172, whose figures equal those of its
-first full sign-off run (`runs/spare.rst`), unless the source says
-otherwise.
+first full sign-off run (`runs/spare.rst`), and release 1.3's from its
+recorded run, `make signoff-1.3` on commit c3e9013, which was its first
+full sign-off run (`runs/eco2.rst`), unless the source says otherwise.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 (800 ps) | Source |
-|---|---|---|---|---|---|---|
-| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps (2.0: 800 ps), uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | +27.5 ps | +7.8 ps | sign-off, slack |
-| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | +6.1 ps | +3.1 ps | sign-off, slack |
-| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | setup +395.0 ps, hold +6.1 ps | setup +355.3 ps, hold +3.1 ps | sign-off, slack |
-| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | 617 cycles | 617 cycles | sign-off, goals |
-| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | 1.1's, LEF equal (frozen check, view check) | 1.1's, LEF equal | sign-off, placement, goals and frozen; view check |
-| Start utilization | 66% (2.0: at most 67%) | 65.91% | (1.0's placement kept) | (1.1's placement kept) | 66.88% | `scripts/check_floorplan.py` |
-| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | 99,533 (1,080 spare cells) | 100,663 (83,307 synthesized) | sign-off, placement and size |
-| Frozen check against the start layout (1.1: 1.0's, 1.2: 1.1's) | 1.1: moved 0, removed 0, added at most 515, nets rerouted at most 718; 1.2: moved, removed and resized 0, added exactly 1,080, nets rerouted at most 504 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | 0 moved, 0 removed, 0 resized, 1,080 added, 392 nets rerouted | (new layout) | sign-off, frozen and goals |
-| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | 0 markers (incremental routing) | 0 markers; 183 edges over the adjusted capacity | sign-off, routing; global route log |
-| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | 0 judged markers | sign-off, drc |
-| SLVT share | at most 32% | 18.4% | 18.3% | 18.1% | 20.4% | `scripts/check_cells.py`, final netlist |
-| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | 99.3% (19,837 of 19,981, spare flops counted) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
-| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | 31.2 ps | 23.0 ps | sign-off, clocks |
-| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 2.15% (15.1 mV), VSS 1.08% | sign-off, ir |
-| Idle power / full load | at most 15% | 8.7% | 8.7% | 8.7% | 9.0% (26.73 mW workload, 2.42 mW idle) | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained in 1.0 |
-| Quarter rate / full load | at most 40% | 29.1% | 29.1% | 29.1% | 29.7% (7.93 mW) | `scripts/power_ratios.py` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 (800 ps) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, func setup at SS 0.63 V 100 C, OCV 5% | 851 ps (2.0: 800 ps), uncertainty 26 ps | +27.0 ps worst slack | +27.0 ps | +27.5 ps | +27.3 ps | +7.8 ps | sign-off, slack |
+| Hold in func at FF, 8 ps uncertainty | no violation | +6.8 ps | +6.8 ps | +6.1 ps | +6.1 ps | +3.1 ps | sign-off, slack |
+| Shift mode, 10 ns, setup and hold | no violation | setup +396.1 ps, hold +6.8 ps | setup +394.6 ps, hold +6.8 ps | setup +395.0 ps, hold +6.1 ps | setup +394.8 ps, hold +6.1 ps | setup +355.3 ps, hold +3.1 ps | sign-off, slack |
+| Update interval | at most 1224/L + 32 = 644 cycles | 617 cycles | 617 cycles | 617 cycles | 617 cycles | 617 cycles | sign-off, goals |
+| Outline | 2:1, long edge east-west, die at most 35,007 um2 | die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um | unchanged (frozen check) | 1.1's, LEF equal (frozen check, view check) | 1.2's, LEF equal (frozen check, view check) | 1.1's, LEF equal | sign-off, placement, goals and frozen; view check |
+| Start utilization | 66% (2.0: at most 67%) | 65.91% | (1.0's placement kept) | (1.1's placement kept) | (1.2's placement kept) | 66.88% | `scripts/check_floorplan.py` |
+| Placed cells | about 85,000 | 98,050 in the final layout (80,177 synthesized) | 98,453 (81,490 synthesized) | 99,533 (1,080 spare cells) | 99,533, 1.2's (18 spare cells used) | 100,663 (83,307 synthesized) | sign-off, placement and size |
+| Frozen check against the start layout (1.1: 1.0's, 1.2: 1.1's, 1.3: 1.2's) | 1.1: moved 0, removed 0, added at most 515, nets rerouted at most 718; 1.2: moved, removed and resized 0, added exactly 1,080, nets rerouted at most 504; 1.3: added, removed, moved and resized 0, nets rerouted at most 88 | | 0 moved, 0 removed, 0 resized, 403 added, 562 nets rerouted | 0 moved, 0 removed, 0 resized, 1,080 added, 392 nets rerouted | 0 added, 0 removed, 0 moved, 0 resized, 47 nets rerouted; base layers and M8, M9, V8 unchanged | (new layout) | sign-off, frozen and goals |
+| Router markers, overflow | none | 0 markers; 172 tracks over the adjusted capacity, no edge short of tracks | 0 markers (incremental routing) | 0 markers (incremental routing) | 0 markers (incremental routing) | 0 markers; 183 edges over the adjusted capacity | sign-off, routing; global route log |
+| DRC | no rule beyond a stock block's | 0 judged markers | 0 judged markers | 0 judged markers | 0 judged markers | 0 judged markers | sign-off, drc |
+| SLVT share | at most 32% | 18.4% | 18.3% | 18.1% | 18.1% | 20.4% | `scripts/check_cells.py`, final netlist |
+| Flops behind clock gates | at least 90% | 99.3% (19,597 of 19,741) | 99.3% (19,693 of 19,837) | 99.3% (19,837 of 19,981, spare flops counted) | 99.3% (19,835 of 19,981, the two used spare flops ungated) | 99.3% (19,693 of 19,837) | `scripts/check_cells.py`, final netlist |
+| Clock tree, typical corner | slew at most 60 ps | 25.7 ps | 31.2 ps | 31.2 ps | 31.2 ps | 23.0 ps | sign-off, clocks |
+| Static IR drop | 3% per rail | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 1.64% (11.5 mV), VSS 1.06% | VDD 2.15% (15.1 mV), VSS 1.08% | sign-off, ir |
+| Idle power / full load | at most 15% | 8.7% | 8.7% | 8.7% | 8.7% | 9.0% (26.73 mW workload, 2.42 mW idle) | `scripts/power_ratios.py`, 25.14 and 25.16 mW sustained in 1.0 |
+| Quarter rate / full load | at most 40% | 29.1% | 29.1% | 29.1% | 29.1% | 29.7% (7.93 mW) | `scripts/power_ratios.py` |
 
 SRAM timing views are typical only, so every figure that rests on them is an
 estimate; sign-off derates those instances by 10%.
