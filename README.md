@@ -218,6 +218,17 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 
 Open, and listed as weaknesses rather than misses:
 
+* Release 1.3: the sign-off's equiv check stays open (146 multiplier
+  product registers undecided, `signoff/pending`), so 1.3 is not signed
+  off. The equivalence proof pairs the two used spare flops with the RTL's
+  registers only through a name map in its own copy of the netlist
+  (`eco/eco2/proof_names.txt`). The drc check samples 76 of 378 windows, and
+  whether one covers the changed wires was not determined. 1.1's NOR2 cells
+  `eco1_skipped8` and `eco1_skipped9` lost their output nets and remain as
+  unused logic on the base layers. The first read after a ring reset alone
+  always returned fresh status in the bench, so the case where it reads 0
+  was not seen.
+
 * Release 1.2: 71 of the 72 groups take their gate's clock from a leaf
   behind a functional clock gate, the nearest leaf, so a fix that needs a
   spare flop clocked at other times moves that gate's clock to an ungated
