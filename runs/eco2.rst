@@ -344,6 +344,26 @@ recorded build in 97 s::
 The whole run took 4,542 s: layouts of 1.0 to 1.2 505 s, 1.3's part
 4,038 s (sign-off 2,924 s), peak 27.6 GB.
 
+Release run
+-----------
+
+``signoff run signoff/dpd_adapter_eco2.toml --release -j 8 --out
+build/signoff/eco2_release`` ran on the recorded run's build from a
+checkout of 84529c1, which adds 1.3's recorded rows to c3e9013's design
+files (nothing rebuilt). Under the release bars a pending row does not
+count, so equiv failed::
+
+    ERROR equiv        5 of 6 items passed, 2493 s
+            error registers: 146 of 19845 registers' next states are undecided: g_lane[0].u_lane.prod_k1[29], ...
+    PASS  gatesim      24 of 24 items passed, 2927 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL dpd_adapter_eco2 (not signed off): 28 passed; failed: equiv; not applicable: lock, antenna, rebuilt, levels, faults
+
+It took 2,943 s and peaked at 26.2 GB. Every other figure equals the
+recorded run's. Release 1.3 is commit 84529c1 and is not signed off; the
+``tool:`` row stays in ``signoff/pending``.
+
 Masks
 -----
 

@@ -313,3 +313,14 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,599
      - ``eco2.rst``
+   * - release 1.3, release run
+     - 84529c1 (build of c3e9013)
+     - SIGNOFF FAIL under the release bars, 28 checks passed, equiv failed
+       (146 multiplier registers undecided), record 23 of 23
+     - +27.3
+     - 0
+     - +6.1 (FF)
+     - incremental
+     - 0 router, 0 judged in the deck
+     - 16,599
+     - ``eco2.rst``

@@ -91,7 +91,18 @@ ratios (8.7% and 29.1%), layout reports, pin map and views (LEF equal to
 a make variable that the bench's fault list shared, and passed on the same
 build once it was renamed (4daa483).
 
-RELEASE13_PLACEHOLDER
+**Release 1.3 is commit 84529c1, not signed off.** `signoff run
+signoff/dpd_adapter_eco2.toml --release -j 8` on it, on the build of the
+recorded run above (nothing rebuilt), gave **SIGNOFF FAIL** under the
+release bars: 28 checks passed, among them frozen, goals and record (23 of
+23 figures within 2% of `runs/signoff.csv`), and equiv failed on the same
+146 registers, since the release bars take no pending row; 2,943 s, peak
+26.2 GB. 84529c1 holds the design files of c3e9013 and adds 1.3's recorded
+rows, records, and the picture's script and make recipe. The commits after it change
+documents, records and the own checks' make file (4daa483, the fault
+targets' folder); no design file, constraint, layout script or sign-off
+configuration changed, and nothing was run again for the figures but the
+three fault targets.
 
 **Release 1.2 (spare cells), recorded run: SIGNOFF PASS** (28 checks;
 lock, antenna, rebuilt, levels, faults and record not applicable).
