@@ -360,8 +360,9 @@ count, so equiv failed::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF FAIL dpd_adapter_eco2 (not signed off): 28 passed; failed: equiv; not applicable: lock, antenna, rebuilt, levels, faults
 
-It took 2,943 s and peaked at 26.2 GB. Every other figure equals the
-recorded run's. Release 1.3 is commit 84529c1 and is not signed off; the
+It took 2,943 s and peaked at 26.2 GB. Of its 115 figures, all but the
+RTL simulation's run time (5.96 s against 5.89 s) equal the recorded
+run's. Release 1.3 is commit 84529c1 and is not signed off; the
 ``tool:`` row stays in ``signoff/pending``.
 
 Masks
