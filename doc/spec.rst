@@ -842,7 +842,12 @@ The change is logic in the ring node alone: the two registers, their set and
 clear terms and bits 9:8 of the ``STATUS`` entry of the read decode. No
 crossing, port or core logic changes. Release 1.3 is made as a change of
 metal and via masks alone on release 1.2's layout, with the spare cells of
-the node's region.
+the node's region. The two registers are group 66's spare flops, clocked
+from the ungated ``ring_clk`` leaf of the group's gate and linked into chain
+16. The floorplan, scan and reset checks hold the used spare cells to the
+design's rules and the others to the spare rules, and the reset check also
+exempts a spare gate whose gated clock reaches no cell, as group 66's now
+does.
 
 Structure
 ---------
