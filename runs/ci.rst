@@ -79,6 +79,17 @@ The row marked "CI's own run" is CI's report of a submission.
      - pass
      - the first full sign-off run of 1.2 (four jobs) and the recorded run
        of the 1.175 GHz line (eight threads) ran beside it
+   * - 5dc35e6 (CI's own run)
+     - 2,051 s (34.2 min)
+     - pass
+     - CI's report of the submission of release 1.2; what else ran on the
+       machine then is not known
+   * - 93a30e1 (release 1.3 steps added, 1.1's bench and the proofs of 1.1
+       and 1.2 moved out)
+     - 1,491 s (24.9 min)
+     - pass
+     - ``.ci/run`` on a fresh clone with an empty home folder, nothing else
+       running
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
@@ -157,3 +168,19 @@ final DEF (3 s) and the proof of the spare netlist against the patched RTL
 long runs beside it, 36 s over the aim; without them it is expected near
 1,590 s plus those two minutes, within the aim. Nothing was moved out of
 CI.
+
+Release 1.3 adds ``make eco2-ci`` after ``spare-ci``: the patched copy and
+its synthesis (10 s in the run of 93a30e1), six short bench runs (about
+26 s) and the ring node's unit bench in both simulators, the metal-only
+stage on 1.2's final database (17 s), 1.0's final stage and shift check on
+it (20 and 6 s), the stage's router, slack and delta check, the flow's
+report check (unconstrained endpoints among its items) and the proof of
+1.3's netlist against the patched RTL (181 s). CI proves the last netlist
+of each line, so release 1.3's proof and bench, which hold 1.2's and 1.1's
+stages and tests, replace 1.1's bench (``eco1-bench``) and the proofs of 1.1
+and 1.2 (``eco1-equivalence``, ``spare-equivalence``), which now run in
+``make signoff`` alone; every stage of 1.1 and 1.2 still runs, since 1.3
+starts from 1.2's database, and 1.1's unit bench stays. CI's own run of the
+last submission before this change (5dc35e6) took 2,051 s, over the
+30-minute aim; the run of 93a30e1 alone on the machine took 1,491 s,
+within it.

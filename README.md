@@ -225,7 +225,7 @@ goal: die 264.6 x 132.3 um (35,007 um2), core 260.28 x 127.98 um
 | Release 1.1 (ECO) | signed off; spec, patches, ECO stage, views, own checks (`runs/eco1.rst`) |
 | Release 1.2 (spare cells) | signed off; spec, spare stages, list, views, own checks (`runs/spare.rst`) |
 | Release 1.3 (ceiling history, metal-only) | not signed off: SIGNOFF OPEN on equiv (146 multiplier registers undecided, a `tool:` row; the proof stands in); spec, patches, benches, metal-only stage, masks, spare list, views, own checks (`runs/eco2.rst`) |
-| CI | 1,836 s on a clean checkout of f597172 with two long runs beside it; 1,610 s in CI's own run of cad7e08, before the release 1.2 steps (`runs/ci.rst`) |
+| CI | 1,491 s alone on a clean checkout of 93a30e1, with release 1.3's steps and 1.1's bench and the proofs of 1.1 and 1.2 moved to `make signoff`; 2,051 s in CI's own run of 5dc35e6 before that change (`runs/ci.rst`) |
 
 Open, and listed as weaknesses rather than misses:
 
