@@ -62,9 +62,9 @@ detour (-0.16 um), with ``SE`` on that flop's scan enable net.
 
 ``build/eco2/flow/eco/rewired.txt`` lists every pin that changed net (70),
 and ``touched_nets.txt`` the 42 nets that lost their wires and were routed
-again: 18 new nets, 16 functional nets of 1.2 that gained pins, four tie
-nets and the gate's output net of the four groups, the clock leaf and the
-scan enable net. Two 1.1 nets were removed with their wires. Every cell was
+again: 18 new nets, 16 functional nets of 1.2 that gained pins, the low
+tie nets of the four groups, group 66's high tie net and its gate's output
+net, the clock leaf and the scan enable net. Two 1.1 nets were removed with their wires. Every cell was
 locked, the incremental global router and the detailed router connected
 the touched nets, and no repair ran.
 
