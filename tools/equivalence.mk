@@ -61,7 +61,7 @@ fi; \
 echo "$(1): PASS, proved equal to the RTL in $$(cat $(2).runtime)"
 endef
 
-.PHONY: equivalence-synth equivalence equivalence-faults
+.PHONY: equivalence-synth equivalence equivalence-faults equivalence-synth-fault
 
 # SYNTHESIZED NETLIST
 equivalence-synth:
@@ -123,4 +123,26 @@ equivalence-faults:
 	else \
 	  echo "equivalence-faults: FAIL, status $$status without the difference at cap0_tready"; exit 1; \
 	fi; }
+# A synthesized netlist that must differ from the RTL: the job of
+# equivalence-synth, passed only on a difference (exit status 1), never on
+# "no answer" or a crash.
+equivalence-synth-fault:
+	@rm -rf $(EQUIV_DIR)/synth_fault
+	@mkdir -p $(EQUIV_DIR)/synth_fault/ref $(EQUIV_DIR)/synth_fault/netlist
+	@test -f $(EQUIV_SYNTH_NETLIST) || { echo "equivalence-synth-fault: FAIL, no $(EQUIV_SYNTH_NETLIST)"; exit 1; }
+	@cp $(EQUIV_SYNTH_NETLIST) $(EQUIV_DIR)/synth_fault/netlist/dpd_adapter.v
+	$(call equiv_hints,$(EQUIV_DIR)/synth_fault)
+	@$(call EQUIV_REF,$(EQUIV_DIR)/synth_fault/ref/dpd_adapter.v) > $(EQUIV_DIR)/synth_fault/ref/log.txt 2>&1 || { tail -n 5 $(EQUIV_DIR)/synth_fault/ref/log.txt; exit 1; }
+	@python3 tools/eqcheck/job.py --run-dir $(EQUIV_DIR)/synth_fault --name fault \
+	  --golden ref/dpd_adapter.v --netlist netlist/dpd_adapter.v --hints hints \
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
+	@cd $$(realpath $(EQUIV_DIR)/synth_fault) && { start=$$(date +%s); timeout $$(( $(EQUIV_WALL) + 300 )) $(call EQUIV_RUN,fault.yaml) > fault.out 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" > fault.runtime; \
+	if [ $$status -eq 1 ] && grep -q 'Found difference' fault.out; then \
+	  grep -h 'Found difference' fault.out | head -n 3; \
+	  echo "equivalence-synth-fault: $(EQUIV_SYNTH_NETLIST) found different from the RTL in $$(cat fault.runtime), as it must be"; \
+	else \
+	  echo "equivalence-synth-fault: FAIL, status $$status without a difference, see $(EQUIV_DIR)/synth_fault/fault.out"; exit 1; \
+	fi; }
+
 include tools/mutants.mk
