@@ -214,3 +214,4 @@ eco2-picture: $(ECO2_FINAL_DB)
 -include $(ECO2)/list.mk
 -include eco/eco2/bench.mk
 -include $(ECO2)/unit.mk
+include $(ECO2)/reference.mk
