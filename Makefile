@@ -34,7 +34,7 @@ include eco/spare/spare.mk
 include eco/eco2/eco2.mk
 include grade/1250/grade.mk
 
-.PHONY: all unit function early checks check-route ci eco1-ci spare-ci eco2-ci signoff signoff-1175 spare-signoff eco2-signoff signoff-1.3 picture congestion-map route-probe
+.PHONY: all unit function early checks check-route ci eco1-ci spare-ci eco2-ci signoff signoff-1.3.1 signoff-1.0 signoff-1.1 signoff-1175 spare-signoff eco2-signoff release-layouts release-layouts-fault picture congestion-map route-probe
 
 all: views
 
@@ -106,10 +106,11 @@ spare-ci:
 	$(MAKE) spare-check-route
 	$(MAKE) spare-list-check
 
-# Release 1.3: the patched copy and its short bench, the metal-only stage
+# Release 1.3.1: the patched copy and its short bench, the metal-only stage
 # and 1.0's final stage on it with the router, slack and delta check, the
-# flow's report check (unconstrained endpoints among them), and the proof of
-# 1.3's netlist against the patched RTL.
+# flow's report check (unconstrained endpoints among them), the proof of
+# 1.3's netlist against the patched RTL, and the assembled reference with
+# its proof.
 eco2-ci:
 	$(MAKE) eco2-src eco2-synth
 	$(MAKE) eco2-bench-short eco2-unit
@@ -117,23 +118,26 @@ eco2-ci:
 	$(MAKE) eco2-check-route
 	$(MAKE) eco2-check-flow
 	$(MAKE) eco2-equivalence
+	$(MAKE) eco2-reference-equivalence
 
 # FULL SIGN-OFF
-# The 1.175 GHz line, releases 1.0, 1.1 (the ECO on 1.0's final layout),
-# 1.2 (spare cells on 1.1's final layout) and 1.3 (a metal-only change on
-# 1.2's final layout), and then release 2.0, the 1.25 GHz grade. Each runs even if one before it failed, and the target
-# fails at the end if any did. The wall time and the peak memory of each part
-# and of each sign-off run go to build/signoff/usage.txt. Each release of the
-# line starts from the one before, so they run in turn. The grade runs after
-# them, or with SIGNOFF_BESIDE=1 beside them, which needs the sum of the
-# measured peaks (run record of the 1.25 GHz grade); its log then goes to
-# build/signoff/release-2.0.log. The floorplan of 1.0 and the patched copy,
-# which both parts read, are made first.
+# Every layout is rebuilt from the checkout, ECOs included. The final DEF
+# and GDS of releases 1.0, 1.1 and 1.2 are held to those that their release
+# runs judged (runs/release_layouts.txt), and the current release of each
+# line is signed off with all of its own checks: 1.3.1 on the 1.175 GHz line
+# and 2.0, the 1.25 GHz grade. A layout that differs names the target that
+# signs off its release. Each part runs even if one before it failed, and
+# the target fails at the end if any did. The wall time and the peak memory
+# of each part and of each sign-off run go to build/signoff/usage.txt. The
+# grade runs after the line, or with SIGNOFF_BESIDE=1 beside it, which
+# needs the sum of the measured peaks (run record of the 1.25 GHz grade);
+# its log then goes to build/signoff/release-2.0.log.
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BESIDE ?=
 SIGNOFF_USAGE := $(SIGNOFF_OUT)/usage.txt
+RELEASE_LAYOUTS := runs/release_layouts.txt
 measure = python3 scripts/peak_memory.py --out $(SIGNOFF_USAGE) --label $(1) --
 
 signoff:
@@ -142,7 +146,7 @@ signoff:
 ifeq ($(SIGNOFF_BESIDE),1)
 	@failed=""; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff > $(SIGNOFF_OUT)/release-2.0.log 2>&1 & grade=$$!; \
-	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2-1.3"; \
+	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1.3.1 || failed="$$failed 1.3.1"; \
 	wait $$grade || failed="$$failed 2.0"; \
 	tail -n 40 $(SIGNOFF_OUT)/release-2.0.log; \
 	cat $(SIGNOFF_USAGE); \
@@ -150,17 +154,44 @@ ifeq ($(SIGNOFF_BESIDE),1)
 	echo "make signoff: every step passed"
 else
 	@failed=""; \
-	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1175 || failed="$$failed 1.0-1.1-1.2-1.3"; \
+	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1.3.1 || failed="$$failed 1.3.1"; \
 	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.0"; \
 	cat $(SIGNOFF_USAGE); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 endif
 
+# The 1.175 GHz line from an empty build: the layouts of 1.0 to 1.2 to
+# their views, held to the released ones, then release 1.3.1's part.
+signoff-1.3.1:
+	@failed=""; \
+	$(call measure,layouts-1.0-1.2) $(MAKE) --no-print-directory views eco1-views spare-views || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory release-layouts || failed="$$failed release-layouts"; \
+	$(MAKE) --no-print-directory release-layouts-fault || failed="$$failed release-layouts-fault"; \
+	$(call measure,release-1.3.1) $(MAKE) --no-print-directory eco2-signoff || failed="$$failed 1.3.1"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.3.1: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.3.1: every step passed"
+
+# RELEASED LAYOUTS
+release-layouts:
+	@python3 scripts/layout_hashes.py --check $(RELEASE_LAYOUTS)
+
+# The check must fail, and name 1.1's target, on a list in which 1.1's DEF
+# has another hash.
+release-layouts-fault:
+	@mkdir -p build/release_layouts
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "1.1" && $$2 == "def" { $$4 = "0" substr($$4, 2) } { print }' \
+	  $(RELEASE_LAYOUTS) > build/release_layouts/changed.txt
+	@if python3 scripts/layout_hashes.py --check build/release_layouts/changed.txt > build/release_layouts/changed.out; then \
+	  echo "release-layouts-fault: FAIL, a changed hash of 1.1's DEF passed"; exit 1; fi
+	@grep -q 'run make signoff-1.1' build/release_layouts/changed.out || { echo "release-layouts-fault: FAIL, 1.1's target not named"; exit 1; }
+	@grep -v 'equals the released' build/release_layouts/changed.out
+	@echo "release-layouts-fault: the changed hash of 1.1's DEF was caught"
+
+# RELEASES 1.0 AND 1.1
 # Every stage of 1.0 to the hand-off views, the sign-off command and the
-# project's own checks on the final layout; then the same for releases 1.1,
-# 1.2 and 1.3.
-signoff-1175: views
+# project's own checks on the final layout.
+signoff-1.0: views
 	@failed=""; \
 	$(call measure,sign-off-1.0) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) gate-check gate-check-mutants || failed="$$failed gate-check"; \
@@ -174,14 +205,29 @@ signoff-1175: views
 	$(MAKE) check-flow || failed="$$failed check-flow"; \
 	$(MAKE) pin-map pin-map-check || failed="$$failed pin-map"; \
 	$(MAKE) check-views check-views-faults || failed="$$failed check-views"; \
-	$(MAKE) eco1-src eco1-synth eco1-views || failed="$$failed eco1-layout"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.0: every step passed"
+
+# Release 1.1 on a build that holds 1.0's final layout.
+signoff-1.1: eco1-src
+	@failed=""; \
+	$(MAKE) eco1-synth eco1-views || failed="$$failed eco1-layout"; \
 	$(call measure,sign-off-1.1) $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco1-sign-off"; \
 	$(MAKE) eco1-check-route eco1-check-route-faults || failed="$$failed eco1-check-route"; \
 	$(MAKE) eco1-equivalence || failed="$$failed eco1-equivalence"; \
 	$(MAKE) eco1-bench eco1-unit eco1-bench-faults || failed="$$failed eco1-bench"; \
 	$(MAKE) eco1-checks || failed="$$failed eco1-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.1: every step passed"
+
+# Every release of the 1.175 GHz line in turn, each signed off: 1.0, 1.1,
+# 1.2 and 1.3.1.
+signoff-1175:
+	@failed=""; \
+	$(call measure,release-1.0) $(MAKE) --no-print-directory signoff-1.0 || failed="$$failed 1.0"; \
+	$(call measure,release-1.1) $(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
 	$(call measure,release-1.2) $(MAKE) --no-print-directory spare-signoff || failed="$$failed 1.2"; \
-	$(call measure,release-1.3) $(MAKE) --no-print-directory eco2-signoff || failed="$$failed 1.3"; \
+	$(call measure,release-1.3.1) $(MAKE) --no-print-directory eco2-signoff || failed="$$failed 1.3.1"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1175: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-1175: every step passed"
 
@@ -197,31 +243,22 @@ spare-signoff: eco1-src
 	if [ -n "$$failed" ]; then echo "make spare-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make spare-signoff: every step passed"
 
-# Release 1.3 alone, on a build that holds 1.2's final layout: the
-# reference synthesis (the sign-off's files.synth), the stage to the
-# hand-off views, the sign-off command, the proof, the benches with their
-# planted faults and the own checks.
+# Release 1.3.1 alone, on a build that holds 1.2's final layout: the
+# patched RTL's synthesis, the reference assembled from it and 1.0's
+# synthesis (the sign-off's files.synth) with its proof and its planted
+# fault, the stage to the hand-off views, the sign-off command, the proof of
+# the final netlist, the benches with their planted faults and the own
+# checks.
 eco2-signoff: eco2-src
 	@failed=""; \
-	$(MAKE) eco2-synth eco2-views || failed="$$failed eco2-layout"; \
-	$(call measure,sign-off-1.3) $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco2-sign-off"; \
+	$(MAKE) eco2-synth eco2-reference eco2-views || failed="$$failed eco2-layout"; \
+	$(call measure,sign-off-1.3.1) $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco2-sign-off"; \
+	$(MAKE) eco2-reference-equivalence eco2-reference-fault || failed="$$failed eco2-reference"; \
 	$(MAKE) eco2-equivalence || failed="$$failed eco2-equivalence"; \
 	$(MAKE) eco2-bench eco2-unit eco2-bench-faults || failed="$$failed eco2-bench"; \
 	$(MAKE) eco2-checks || failed="$$failed eco2-checks"; \
 	if [ -n "$$failed" ]; then echo "make eco2-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco2-signoff: every step passed"
-
-# Release 1.3 from an empty build: the layouts of 1.0 to 1.2 to their views,
-# 1.2's final DEF held to the released one by the hash in its spare list,
-# then release 1.3's part.
-signoff-1.3:
-	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_USAGE)
-	@$(call measure,layouts-1.0-1.2) $(MAKE) --no-print-directory views eco1-views spare-views
-	@released=$$(sed -n '2s/.*SHA-256 \([0-9a-f]*\).*/\1/p' $(SPARE_LIST)); built=$$(sha256sum $(SPARE_DEF) | cut -d ' ' -f 1); \
-	if [ -z "$$released" ] || [ "$$released" != "$$built" ]; then \
-	  echo "signoff-1.3: FAIL, $(SPARE_DEF) ($$built) is not release 1.2's final DEF ($$released, $(SPARE_LIST))"; exit 1; fi; \
-	echo "signoff-1.3: $(SPARE_DEF) is release 1.2's final DEF (SHA-256 $$built)"
-	@$(call measure,release-1.3) $(MAKE) --no-print-directory eco2-signoff; status=$$?; cat $(SIGNOFF_USAGE); exit $$status
 
 # LAYOUT PICTURE
 # The README's picture, drawn from the latest layout and reduced in size.
