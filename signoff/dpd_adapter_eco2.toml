@@ -2,10 +2,12 @@ include = "signoff/dpd_adapter.limits.toml"
 design = "eco/eco2/design.json"
 patience = 3
 
-# Release 1.3 adds the ceiling history to 1.1's function: the patched RTL,
-# resynthesized with 1.0's script, is the reference of equivalence.
+# Release 1.3 adds the ceiling history to 1.1's function. The reference of
+# equivalence is assembled as the change was made: 1.0's synthesis for the
+# modules that no patch changes, the patched RTL's synthesis with 1.0's
+# script for the others (make eco2-reference).
 [files]
-synth = "build/eco2/synth/dpd_adapter.v"
+synth = "build/eco2/reference/dpd_adapter.v"
 def = "build/eco2/flow/final/dpd_adapter.def"
 gds = "build/eco2/flow/final/dpd_adapter.gds"
 
