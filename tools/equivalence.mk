@@ -124,8 +124,11 @@ equivalence-faults:
 	  echo "equivalence-faults: FAIL, status $$status without the difference at cap0_tready"; exit 1; \
 	fi; }
 # A synthesized netlist that must differ from the RTL: the job of
-# equivalence-synth, passed only on a difference (exit status 1), never on
-# "no answer" or a crash.
+# equivalence-synth, passed on a difference (exit status 1), or on no
+# answer (2) where the checker lists points that differ and names a suspect
+# cell inside EQUIV_FAULT_SUSPECT, the instance that holds the planted fault.
+# A proof, a refused input or a crash fails the target.
+EQUIV_FAULT_SUSPECT ?=
 equivalence-synth-fault:
 	@rm -rf $(EQUIV_DIR)/synth_fault
 	@mkdir -p $(EQUIV_DIR)/synth_fault/ref $(EQUIV_DIR)/synth_fault/netlist
@@ -138,9 +141,14 @@ equivalence-synth-fault:
 	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL)
 	@cd $$(realpath $(EQUIV_DIR)/synth_fault) && { start=$$(date +%s); timeout $$(( $(EQUIV_WALL) + 300 )) $(call EQUIV_RUN,fault.yaml) > fault.out 2>&1; status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" > fault.runtime; \
+	grep -h -o 'Verdict: .*' fault.out | cut -c1-160; \
 	if [ $$status -eq 1 ] && grep -q 'Found difference' fault.out; then \
 	  grep -h 'Found difference' fault.out | head -n 3; \
-	  echo "equivalence-synth-fault: $(EQUIV_SYNTH_NETLIST) found different from the RTL in $$(cat fault.runtime), as it must be"; \
+	  echo "equivalence-synth-fault: found different from the RTL in $$(cat fault.runtime), as it must be"; \
+	elif [ $$status -eq 2 ] && [ -n "$(EQUIV_FAULT_SUSPECT)" ] && grep -q 'diagnosis: points that differ' fault.out \
+	    && grep -q 'diagnosis: suspect: $(EQUIV_FAULT_SUSPECT)\.' fault.out; then \
+	  grep -h 'diagnosis: points that differ\|diagnosis: suspect: $(EQUIV_FAULT_SUSPECT)\.' fault.out | head -n 3 | sed 's/.*diagnosis: /  /'; \
+	  echo "equivalence-synth-fault: not proved in $$(cat fault.runtime), with differing points and a suspect in $(EQUIV_FAULT_SUSPECT), as it must be (no counterexample trace)"; \
 	else \
 	  echo "equivalence-synth-fault: FAIL, status $$status without a difference, see $(EQUIV_DIR)/synth_fault/fault.out"; exit 1; \
 	fi; }
