@@ -43,12 +43,15 @@ eco2-reference-equivalence: $(ECO2_REFERENCE)
 	$(MAKE) --no-print-directory equivalence-synth EQUIV_DIR=$(ECO2_DIR)/reference_equivalence \
 	  EQUIV_RTL="$(ECO2_RTL)" EQUIV_SYNTH_NETLIST=$(ECO2_REFERENCE) EQUIV_SYNTH_HINTS=$(ECO2_SYNTH)/hints
 
-# The same proof must find a difference in a reference whose patched ring
-# node is taken from 1.0's synthesis.
+# The same proof must fail on a reference whose patched ring node is taken
+# from 1.0's synthesis. Its differences show only after a ring command, so
+# the checker gives no trace, but it must list differing points and suspect
+# the ring node.
 ECO2_REF_FAULT := $(ECO2_DIR)/reference_fault
 eco2-reference-fault: $(ECO2_REFERENCE)
 	@rm -rf $(ECO2_REF_FAULT) && mkdir -p $(ECO2_REF_FAULT)
 	@$(call eco2_assemble,$(ECO2_REF_FAULT)/dpd_adapter.v,$(ECO2_REF_FAULT)/modules.tsv,--wrong-side u_ring.u_node) \
 	  > $(ECO2_REF_FAULT)/log.txt 2>&1 || { tail -n 3 $(ECO2_REF_FAULT)/log.txt; exit 1; }
 	$(MAKE) --no-print-directory equivalence-synth-fault EQUIV_DIR=$(ECO2_REF_FAULT) \
-	  EQUIV_RTL="$(ECO2_RTL)" EQUIV_SYNTH_NETLIST=$(ECO2_REF_FAULT)/dpd_adapter.v EQUIV_SYNTH_HINTS=$(ECO2_SYNTH)/hints
+	  EQUIV_RTL="$(ECO2_RTL)" EQUIV_SYNTH_NETLIST=$(ECO2_REF_FAULT)/dpd_adapter.v EQUIV_SYNTH_HINTS=$(ECO2_SYNTH)/hints \
+	  EQUIV_FAULT_SUSPECT=u_ring.u_node
