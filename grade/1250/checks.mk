@@ -61,7 +61,9 @@ g1250_floorplan_run = python3 scripts/check_floorplan.py --def $(G1250_PLACE_DEF
 	--settings flow/settings.tcl --settings $(G1250_SETTINGS)$(if $(2), --settings $(2)) --released $(G1250_RELEASED_DEF) \
 	--area $(3) --area-reference $(G1250_AREA_REFERENCE) --area-budget $(G1250_AREA_BUDGET)
 
-g1250-floorplan-check:
+# Release 1.1's synthesis gives the area reference, and make signoff no
+# longer builds it before the grade.
+g1250-floorplan-check: | $(ECO1_NETLIST)
 	$(call g1250_floorplan_run,$(G1250_FLOORPLAN_DEF),,$(G1250_AREA))
 
 # Each fault must fail its own item alone, and an area report without the
@@ -78,7 +80,7 @@ else \
 fi;
 endef
 
-g1250-floorplan-faults:
+g1250-floorplan-faults: | $(ECO1_NETLIST)
 	@rm -rf $(G1250_CHECKS)/floorplan && mkdir -p $(G1250_CHECKS)/floorplan
 	@python3 tests/cases/move_pin.py $(G1250_FLOORPLAN_DEF) $(G1250_CHECKS)/floorplan/pin_track.def cap0_tvalid --tracks 1
 	@echo 'set utilization_max 0.60' > $(G1250_CHECKS)/floorplan/utilization_low.tcl
