@@ -79,7 +79,7 @@ dpd_adapter_eco2,max_delays_ns,0.851
 dpd_adapter_eco2,period_ns,0.851
 dpd_adapter_eco2,power_mw,142.261
 dpd_adapter_eco2,setup_slack_ns,0.027312
-dpd_adapter_eco2,synth_cells,81697
+dpd_adapter_eco2,synth_cells,80506
 dpd_adapter_eco2,timed_endpoints,87849
 dpd_adapter_eco2,update_cycles_over_bound,-27
 dpd_adapter_eco2,wire_length_um,641067
