@@ -125,9 +125,11 @@ equivalence-faults:
 	fi; }
 # A synthesized netlist that must differ from the RTL: the job of
 # equivalence-synth, passed on a difference (exit status 1), or on no
-# answer (2) where the checker lists points that differ and names a suspect
-# cell inside EQUIV_FAULT_SUSPECT, the instance that holds the planted fault.
-# A proof, a refused input or a crash fails the target.
+# answer (2) whose diagnosis lies in EQUIV_FAULT_SUSPECT, the instance that
+# holds the planted fault: a suspect cell among differing points there, or a
+# register of the RTL there without partner. Which of the two the search
+# reports varies from run to run. A proof, a refused input or a crash fails
+# the target.
 EQUIV_FAULT_SUSPECT ?=
 equivalence-synth-fault:
 	@rm -rf $(EQUIV_DIR)/synth_fault
@@ -145,10 +147,9 @@ equivalence-synth-fault:
 	if [ $$status -eq 1 ] && grep -q 'Found difference' fault.out; then \
 	  grep -h 'Found difference' fault.out | head -n 3; \
 	  echo "equivalence-synth-fault: found different from the RTL in $$(cat fault.runtime), as it must be"; \
-	elif [ $$status -eq 2 ] && [ -n "$(EQUIV_FAULT_SUSPECT)" ] && grep -q 'diagnosis: points that differ' fault.out \
-	    && grep -q 'diagnosis: suspect: $(EQUIV_FAULT_SUSPECT)\.' fault.out; then \
-	  grep -h 'diagnosis: points that differ\|diagnosis: suspect: $(EQUIV_FAULT_SUSPECT)\.' fault.out | head -n 3 | sed 's/.*diagnosis: /  /'; \
-	  echo "equivalence-synth-fault: not proved in $$(cat fault.runtime), with differing points and a suspect in $(EQUIV_FAULT_SUSPECT), as it must be (no counterexample trace)"; \
+	elif [ $$status -eq 2 ] && [ -n "$(EQUIV_FAULT_SUSPECT)" ] \
+	    && python3 $(CURDIR)/tools/eqcheck/fault_place.py fault.out --reference ref/dpd_adapter.v --instance $(EQUIV_FAULT_SUSPECT); then \
+	  echo "equivalence-synth-fault: not proved in $$(cat fault.runtime), with the diagnosis in $(EQUIV_FAULT_SUSPECT), as it must be (no counterexample trace)"; \
 	else \
 	  echo "equivalence-synth-fault: FAIL, status $$status without a difference, see $(EQUIV_DIR)/synth_fault/fault.out"; exit 1; \
 	fi; }
