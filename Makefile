@@ -162,12 +162,15 @@ else
 endif
 
 # The 1.175 GHz line from an empty build: the layouts of 1.0 to 1.2 to
-# their views, held to the released ones, then release 1.3.1's part.
+# their views, held to the released ones, the early constraint check on
+# 1.0's placed design (CI runs it on the grade's alone), then release
+# 1.3.1's part.
 signoff-1.3.1:
 	@failed=""; \
 	$(call measure,layouts-1.0-1.2) $(MAKE) --no-print-directory views eco1-views spare-views || failed="$$failed layouts"; \
 	$(MAKE) --no-print-directory release-layouts || failed="$$failed release-layouts"; \
 	$(MAKE) --no-print-directory release-layouts-fault || failed="$$failed release-layouts-fault"; \
+	$(MAKE) --no-print-directory early || failed="$$failed early"; \
 	$(call measure,release-1.3.1) $(MAKE) --no-print-directory eco2-signoff || failed="$$failed 1.3.1"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.3.1: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-1.3.1: every step passed"
