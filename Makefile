@@ -109,8 +109,8 @@ spare-ci:
 # Release 1.3.1: the patched copy and its short bench, the metal-only stage
 # and 1.0's final stage on it with the router, slack and delta check, the
 # flow's report check (unconstrained endpoints among them), the proof of
-# 1.3's netlist against the patched RTL, and the assembled reference with
-# its proof.
+# 1.3's netlist against the patched RTL, and the assembled reference. Its
+# proof took CI over the 30-minute aim and runs in make signoff.
 eco2-ci:
 	$(MAKE) eco2-src eco2-synth
 	$(MAKE) eco2-bench-short eco2-unit
@@ -118,7 +118,7 @@ eco2-ci:
 	$(MAKE) eco2-check-route
 	$(MAKE) eco2-check-flow
 	$(MAKE) eco2-equivalence
-	$(MAKE) eco2-reference-equivalence
+	$(MAKE) eco2-reference
 
 # FULL SIGN-OFF
 # Every layout is rebuilt from the checkout, ECOs included. The final DEF
