@@ -110,7 +110,7 @@ spare-ci:
 # and 1.0's final stage on it with the router, slack and delta check, the
 # flow's report check (unconstrained endpoints among them), the proof of
 # 1.3's netlist against the patched RTL, and the assembled reference. Its
-# proof took CI over the 30-minute aim and runs in make signoff.
+# proof runs in make signoff, since CI is over its 30-minute aim.
 eco2-ci:
 	$(MAKE) eco2-src eco2-synth
 	$(MAKE) eco2-bench-short eco2-unit
