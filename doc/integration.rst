@@ -257,10 +257,16 @@ changes alone. The chip takes it in place of 1.2:
   limits of the block and a frozen comparison with 1.2's final layout
   (base layers, placement, pins, pin order, outline and the M8, M9 and V8
   wires). Its record is the run record "Release 1.3: ceiling history".
-  Release 1.3 is not signed off: the sign-off's equivalence check leaves
-  146 multiplier product registers undecided against the resynthesized
-  reference, and the project's equivalence proof of 1.3's netlist against
-  the patched RTL stands in (``signoff/pending``).
+  Release 1.3 was not signed off: the sign-off's equivalence check left
+  146 multiplier product registers undecided against a flat resynthesis
+  of the patched RTL.
+* Release 1.3.1 is the signed-off form of 1.3. Its layout, masks, abstract
+  and views are 1.3's, and only the sign-off's reference of equivalence
+  changes. That reference keeps 1.0's synthesis for the modules that no
+  patch changes and takes the patched RTL's synthesis for the ring node,
+  the ring bridge, the status channel, the sequencer and the top (run
+  record "Release 1.3.1: release 1.3's layout signed off"). The chip takes
+  1.3.1 with 1.3's masks.
 
 .. list-table:: Scan chains of release 1.3
    :header-rows: 1

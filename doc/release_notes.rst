@@ -11,15 +11,45 @@ those of 2.0 are in its own section.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is release 1.3's layout, unchanged, signed off with the
-configuration ``signoff/dpd_adapter_eco2.toml``. The sign-off's equiv check
-is repeated against a reference assembled from 1.0's synthesis of the
-modules that 1.3 leaves unchanged and the patched RTL's synthesis of the
-changed ones, since 1.3 keeps the multipliers of 1.0's synthesis cell for
-cell (`Release 1.3`_). Until 1.3.1's own recorded run is made, the figures
-given for it are those of release 1.3's recorded run (commit c3e9013).
+Release 1.3.1 is release 1.3's layout, unchanged, signed off. The chip takes
+it with 1.3's masks, and its function, abstract and views are 1.3's. Only
+the sign-off's reference of equivalence changes. Release 1.3 was compared
+with a flat resynthesis of the patched RTL, which builds the lanes' and the
+gain unit's multipliers another way than 1.0's synthesis, whose cells 1.3
+keeps, and 146 product registers stayed undecided. The reference of 1.3.1 is
+assembled as the change was made: 1.0's synthesis for every instance whose
+module no patch changes, and the patched RTL's synthesis for the top level,
+the ring bridge, the ring node, the status channel (whose parameters the
+bridge changes), the sequencer and its two new skip-count clock gates.
+Because both runs optimize over module borders and rename every port, the
+two are joined at registers, memories and ports (``make eco2-reference``).
+The equivalence checker proves the assembled reference equal to the patched
+RTL, and fails on one whose ring node is taken from 1.0.
 
-The result of the repeated equiv check is not yet recorded.
+In the recorded run (``make signoff SIGNOFF_FLAGS=--record`` on commit
+f32965f, ``build/`` empty) the sign-off of 1.3.1 gave SIGNOFF PASS with 28
+checks. equiv proved all 19,845 registers' next states in 644 s, against
+2,812 s and 146 undecided for 1.3. 111 of its 115 figures equal 1.3's
+recorded run; the others are the reference's cell counts and a simulation
+time. The final DEF, GDS, LEF and netlist are 1.3's byte for byte, the GDS
+taken without its time stamps. The run record is "Release 1.3.1: release
+1.3's layout signed off".
+
+The release run, ``signoff run signoff/dpd_adapter_eco2.toml --release`` on
+that build with the checkout at e7d3e49, which adds the recorded rows, gave
+SIGNOFF PASS under the release bars with 29 checks (frozen, goals, record
+23 of 23; lock, antenna, rebuilt, levels and faults not applicable) in
+3,334 s at a peak of 27.8 GB. Release 1.3.1 is commit e7d3e49.
+
+Open items of 1.3.1 are those of 1.3 below, but for the equiv check. The
+wrong-side check ends with no answer and a diagnosis in the ring node (a
+suspect cell, or the RTL's ``ceiling_seen`` without partner), not with a
+counterexample, since the ring node's differences show only after a ring
+command; which diagnosis the search reaches varies from run to run. The GDS
+equals 1.3's only with its time stamps set to zero. The recorded run failed
+on that check's first form and on two gaps of the new ``make signoff``
+(2.0's floorplan check and 1.0's early check), each mended and passed on
+the recorded build afterwards (run record).
 
 Release 1.3
 -----------

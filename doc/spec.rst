@@ -849,6 +849,9 @@ design's rules and the others to the spare rules, and the reset check also
 exempts a spare gate whose gated clock reaches no cell, as group 66's now
 does.
 
+Release 1.3.1 is the signed-off form of release 1.3, with the same layout
+and masks. Its function is 1.3's.
+
 Structure
 ---------
 

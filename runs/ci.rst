@@ -90,6 +90,16 @@ The row marked "CI's own run" is CI's report of a submission.
      - pass
      - ``.ci/run`` on a fresh clone with an empty home folder, nothing else
        running
+   * - 925740c (release 1.3.1's reference and its proof added)
+     - 1,907 s (31.8 min)
+     - pass
+     - fresh clone, empty home; 1.0's early check (four threads) beside it
+       for about five minutes
+   * - 7051dd8 (the reference's proof moved to ``make signoff``)
+     - 2,003 s (33.4 min)
+     - pass
+     - fresh clone, empty home, nothing else running; the cause of the
+       rise over 93a30e1 was not traced
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:

@@ -324,3 +324,40 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,599
      - ``eco2.rst``
+   * - release 1.3.1, trial of equiv and rtl against the assembled
+       reference (development build)
+     - f32965f's configuration
+     - PARTIAL: equiv passed (19,845 of 19,845 registers, 44 s), rtl passed;
+       the reference's proof passed (192 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_131.rst``
+   * - release 1.3.1, recorded run (``make signoff``, build empty)
+     - f32965f
+     - 1.3.1 SIGNOFF PASS, 28 checks; 2.0 SIGNOFF PASS, 27 checks; 1.0 to
+       1.2 layouts equal to the released ones; own checks pass but the
+       wrong-side fault target and 2.0's floorplan check (passed on the
+       same build after 925740c and 80025b3), and 1.0's early check, left
+       out (added in 86dc230, passed); 9,489 s, 28.6 GB
+     - +27.3
+     - 0
+     - +6.1 (FF)
+     - incremental
+     - 0 router, 0 judged in the deck
+     - 16,599
+     - ``release_131.rst``
+   * - release 1.3.1, release run
+     - e7d3e49 (build of f32965f)
+     - SIGNOFF PASS under the release bars, 29 checks, record 23 of 23;
+       3,334 s, 27.8 GB
+     - +27.3
+     - 0
+     - +6.1 (FF)
+     - incremental
+     - 0 router, 0 judged in the deck
+     - 16,599
+     - ``release_131.rst``

@@ -9,17 +9,18 @@ The block is one flat level, `dpd_adapter`, on ASAP7, in the 1.175 GHz line
 800 ps). The release notes in `doc/` tell each release's changes, runs and
 figures.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/layout_1.3.1.png)
 
-Release 1.0's routed layout (commit 9d37913), whose cells 1.1 to 1.3.1 keep
-in place, with the capture SRAMs at the west and the matrix banks along the
-long edges.
+The routed layout of release 1.3.1, which is 1.3's (`make picture` on the
+final DEF, SHA-256 f94509027177f54c, at commit 0d6c8a1), with the capture
+SRAMs at the west and the matrix banks along the long edges.
 
 ## Targets
 
 | Target | Limit | Release 1.3.1 (`dpd_adapter_eco2`) | Release 2.0 (`dpd_adapter_1250`) |
 |---|---|---|---|
-| Figures from | | release 1.3's recorded run (commit c3e9013); 1.3.1's recorded run pending | recorded run on commit c8f919e, released as 3af0f23 |
+| Figures from | | recorded run of make signoff on commit f32965f (111 of 115 sign-off figures equal to 1.3's) | recorded run on commit c8f919e, released as 3af0f23; the same rows from the recorded run of make signoff on f32965f |
+| Sign-off equiv, registers proved | all | 19,845 of 19,845 (644 s) | 19,843 of 19,843 (256 s, same run) |
 | Setup, func at SS | 851 ps (2.0: 800 ps) | +27.3 ps | +7.8 ps |
 | Hold, func at FF | no violation | +6.1 ps | +3.1 ps |
 | Shift mode, setup and hold | no violation | +394.8 ps, +6.1 ps | +355.3 ps, +3.1 ps |
@@ -42,20 +43,23 @@ SRAM figures are estimates from typical views.
 ## Status
 
 Signed off under the release bars: 1.0 (commit 2c789ca), 1.1 (8854d58),
-1.2 (0d593c8) and 2.0 (3af0f23). Release 1.3 (84529c1) is not, because the
-sign-off's equiv check leaves 146 multiplier product registers undecided,
-which 1.3 keeps from 1.0's synthesis. The equivalence checker's proof of
-1.3's netlist stands in. For release 1.3.1 the sign-off's equiv check is
-being repeated against a reference assembled from 1.0's synthesis of the
-unchanged modules and the patched RTL's synthesis of the changed ones.
-The result of the repeated equiv check is not yet recorded.
+1.2 (0d593c8), 2.0 (3af0f23) and 1.3.1 (e7d3e49). Release 1.3 (84529c1)
+was not signed off, since its sign-off left 146 multiplier product
+registers undecided against a flat resynthesis of the patched RTL. Release
+1.3.1 is 1.3's layout and masks, signed off against a reference that keeps
+1.0's synthesis for the unchanged modules and takes the patched RTL's
+synthesis for the changed ones (release notes, "Release 1.3.1").
+`signoff/pending` is empty.
 
 Closed for the base design: specification, model, RTL, bench, coverage,
 constraints, layout, views, equivalence, reset, scan and power checks.
 
 Open items (in full in the release notes):
 
-* 1.3: equiv is open (`signoff/pending`). The proof pairs the two used
+* 1.3.1: the wrong-side reference fails its proof with no answer and a
+  diagnosis in the ring node, not with a counterexample. CI takes 2,003 s,
+  over its 30-minute aim, for a cause not traced.
+* 1.3: equiv was open (closed by 1.3.1). The proof pairs the two used
   spare flops only through a name map. Whether a drc window covers the
   changed wires was not determined. 1.1's NOR2 cells `eco1_skipped8` and
   `eco1_skipped9` remain unused. A first read of 0 after a ring reset alone
@@ -82,28 +86,22 @@ It runs the model checks, the sign-off command's lock, design, bench,
 coverage and mutant groups, the unit benches, the clock-gate, reset and
 scan checks, and 1.0's flow through routing with its checks and proof, then
 each later release's stages with their checks (`eco1-ci`, `spare-ci`,
-`eco2-ci`, `g1250-ci`). 1.1's bench, the proofs of 1.1 and 1.2 and 1.0's early check
-run in `make signoff`. CI took 1,491 s alone on a clean checkout of
-93a30e1. `CORE_PERIOD` (default 851) sets the core period in ps, `THREADS`
+`eco2-ci`, `g1250-ci`), 1.3.1's with the assembled reference. The
+reference's proof and 1.0's early check run in `make signoff`, and 1.1's
+bench and the proofs of 1.1 and 1.2 in those releases' own sign-off
+targets. CI took 2,003 s alone on a fresh clone of 7051dd8, over the
+30-minute aim (runs/ci.rst). `CORE_PERIOD` (default 851) sets the core period in ps, `THREADS`
 (default 4) every tool's threads.
 
 | Target | What it does |
 |---|---|
-| `model`, `model-faults`, `bench`, `unit` | model checks, twelve bench runs, unit benches |
-| `gate-check`, `gate-check-mutants`, `xcheck`, `scan-check` | clock gates, reset, scan shift |
-| `place`, `views`, `check-views`, `check-views-faults`, `pin-map`, `congestion-map` | 1.0's layout and views |
-| `eco1-src`, `eco1-synth`, `eco1-bench`, `eco1-unit`, `eco1-bench-faults` | release 1.1: patched copy, synthesis, benches |
-| `eco1-layout`, `eco1-views`, `eco1-check-route`, `eco1-equivalence`, `eco1-checks` | 1.1's stage, views, proof, own checks |
-| `spare-layout`, `spare-views`, `spare-trial`, `spare-check-route`, `spare-equivalence`, `spare-checks` | release 1.2: spare stages, proof, own checks |
-| `spare-list`, `spare-list-check`, `spare-picture` | 1.2's spare list, picture |
-| `eco2-src`, `eco2-synth`, `eco2-bench`, `eco2-unit`, `eco2-bench-faults` | release 1.3: patched copy, reference, benches |
-| `eco2-layout`, `eco2-views`, `eco2-picture` | 1.3's metal-only stage, views, picture |
-| `eco2-check-route`, `eco2-equivalence`, `eco2-masks`, `eco2-list`, `eco2-checks` | 1.3's checks, proof, masks, spare list |
-| `g1250-route`, `g1250-views`, `g1250-early`, `g1250-check-route`, `g1250-equivalence` | release 2.0: layout at 800 ps, views, proof |
-| `g1250-checks`, `g1250-path-classes` | 2.0's own checks, path classes |
-| `signoff` | every release from a clean checkout in turn, usage in `build/signoff/usage.txt`; `SIGNOFF_FLAGS=--record` records them |
-| `signoff-1175`, `spare-signoff`, `eco2-signoff` | the 1.175 GHz line, 1.2's part, 1.3's part |
-| `signoff-1.3` | release 1.3 from an empty build, 1.2's final DEF held to the released one |
+| `model`, `bench`, `unit`, `gate-check`, `xcheck`, `scan-check` | model, testbench, unit benches, clock-gate, reset and scan checks |
+| `views`, `check-views`, `pin-map` | 1.0's layout, hand-off views and their checks |
+| `eco1-*`, `spare-*`, `eco2-*`, `g1250-*` | stages, benches, proofs and own checks of 1.1, 1.2, 1.3 and 1.3.1, and 2.0 (release notes) |
+| `eco2-reference`, `eco2-reference-equivalence`, `eco2-reference-fault` | 1.3.1's assembled reference, its proof, its wrong-side fault |
+| `signoff` | every layout from a clean checkout, 1.0 to 1.2 held to their released DEF and GDS (`release-layouts`), 1.0's early check, then 1.3.1 and 2.0 signed off with all their own checks; `SIGNOFF_FLAGS=--record` records them |
+| `signoff-1.0`, `signoff-1.1`, `spare-signoff` | 1.0's, 1.1's and 1.2's sign-offs, which `make signoff` names when a layout differs |
+| `signoff-1.3.1`, `signoff-1175`, `eco2-signoff`, `g1250-signoff` | the 1.175 GHz line alone; 1.0 to 1.3.1 signed off in turn; 1.3.1's part; 2.0's part |
 
 ## Tools
 
