@@ -33,8 +33,9 @@ include eco/eco1/eco.mk
 include eco/spare/spare.mk
 include eco/eco2/eco2.mk
 include grade/1250/grade.mk
+include relayout/relayout.mk
 
-.PHONY: all unit function early checks check-route ci eco1-ci spare-ci eco2-ci signoff signoff-1.3.1 signoff-1.0 signoff-1.1 signoff-1175 spare-signoff eco2-signoff release-layouts release-layouts-fault picture congestion-map route-probe
+.PHONY: all unit function function-grade early checks check-route ci r14-ci signoff signoff-1.3.1 signoff-1.0 signoff-1.1 signoff-1175 spare-signoff eco2-signoff release-layouts release-layouts-fault picture congestion-map route-probe
 
 all: views
 
@@ -42,9 +43,14 @@ all: views
 unit: unit-engine
 
 # FUNCTION
-# The sign-off command's own groups, run with their own output folder.
+# The sign-off command's own groups on the current release of each line,
+# each run with its own output folder: release 1.4 with coverage and
+# mutants, release 2.1's bench on its own RTL.
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+function-grade:
+	$(SIGNOFF) run $(G1250_CONFIG) --only design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function_grade
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN
 early: place
@@ -64,74 +70,41 @@ check-route: route
 	python3 scripts/check_flow.py --reports $(FLOW_DIR) --pending signoff/pending
 
 # CONTINUOUS INTEGRATION
-# The flow runs at full size through detailed routing; the routed netlist is
-# then proved equal to the RTL. Releases 1.1, 1.2 and 1.3 and the 1.25 GHz
-# grade follow.
-# The early constraint check runs in CI on the grade's placed design only:
-# both grades read the same constraint files, and 1.0's early check runs in
-# make signoff.
+# The current release of each line: release 1.4 of the 1.175 GHz line and
+# release 2.1 of the 1.25 GHz grade. Each flow runs at full size through
+# detailed routing, the routed netlist is then proved equal to the RTL, and
+# the early constraint check reads the placed design. The stages of
+# releases 1.0 to 1.3.1 and 2.0 are not run here (release notes).
 ci:
 	$(MAKE) model
-	$(MAKE) function
-	$(MAKE) unit
-	$(MAKE) gate-check gate-check-mutants
-	$(MAKE) xcheck
-	$(MAKE) checks
-	$(MAKE) scan-check
-	$(MAKE) route
-	$(MAKE) check-route
-	$(MAKE) equivalence
-	$(MAKE) eco1-ci
-	$(MAKE) spare-ci
-	$(MAKE) eco2-ci
+	$(MAKE) function function-grade
+	$(MAKE) unit r14-unit r21-unit
+	$(MAKE) r14-gate-check gate-check-mutants
+	$(MAKE) r14-xcheck r21-xcheck
+	$(MAKE) r14-bench-short r21-bench-short
+	$(MAKE) r14-ci
 	$(MAKE) g1250-ci
 
-# Release 1.1: the patched copy, its unit bench, 1.0's own timing ECO and
-# final stage as the start, and the ECO stage through routing with its
-# router and slack check. The bench and the proof of 1.1's netlist run in
-# make signoff: release 1.3's netlist holds the ECO, and its bench holds
-# 1.1's tests.
-eco1-ci:
-	$(MAKE) eco1-src eco1-synth
-	$(MAKE) eco1-unit
-	$(MAKE) final
-	$(MAKE) eco1-layout
-	$(MAKE) eco1-check-route
-
-# Release 1.2: the spare stage through routing with its router, slack and
-# delta check, and the spare list against the final DEF. The proof of 1.2's
-# netlist runs in make signoff.
-spare-ci:
-	$(MAKE) spare-final
-	$(MAKE) spare-check-route
-	$(MAKE) spare-list-check
-
-# Release 1.3.1: the patched copy and its short bench, the metal-only stage
-# and 1.0's final stage on it with the router, slack and delta check, the
-# flow's report check (unconstrained endpoints among them), the proof of
-# 1.3's netlist against the patched RTL, and the assembled reference. Its
-# proof runs in make signoff, since CI is over its 30-minute aim.
-eco2-ci:
-	$(MAKE) eco2-src eco2-synth
-	$(MAKE) eco2-bench-short eco2-unit
-	$(MAKE) eco2-final
-	$(MAKE) eco2-check-route
-	$(MAKE) eco2-check-flow
-	$(MAKE) eco2-equivalence
-	$(MAKE) eco2-reference
+# Release 1.4: the early check and the floorplan check on the placed
+# design, the flow through routing with its router and slack check, and the
+# proof of the routed netlist.
+r14-ci:
+	$(MAKE) r14-early
+	$(MAKE) r14-floorplan-check
+	$(MAKE) r14-route
+	$(MAKE) r14-check-route
+	$(MAKE) r14-equivalence
 
 # FULL SIGN-OFF
-# Every layout is rebuilt from the checkout, ECOs included. The final DEF
-# and GDS of releases 1.0, 1.1 and 1.2 are held to those that their release
-# runs judged (runs/release_layouts.txt), and the current release of each
-# line is signed off with all of its own checks: 1.3.1 on the 1.175 GHz line
-# and 2.0, the 1.25 GHz grade. A layout that differs names the target that
-# signs off its release. Each part runs even if one before it failed, and
-# the target fails at the end if any did. The wall time and the peak memory
-# of each part and of each sign-off run go to build/signoff/usage.txt. The
-# grade runs after the line, or with SIGNOFF_BESIDE=1 beside it, which
-# needs the sum of the measured peaks (run record of the 1.25 GHz grade);
-# its log then goes to build/signoff/release-2.0.log.
+# Every layout that the current releases need is rebuilt from the checkout:
+# release 1.0's, whose floorplan and abstract they keep, then release 1.4
+# of the 1.175 GHz line and release 2.1 of the 1.25 GHz grade, each signed
+# off with all of its own checks. Each part runs even if one before it
+# failed, and the target fails at the end if any did. The wall time and the
+# peak memory of each part and of each sign-off run go to
+# build/signoff/usage.txt. The grade runs after the line, or with
+# SIGNOFF_BESIDE=1 beside it, which needs the sum of the measured peaks; its
+# log then goes to build/signoff/release-2.1.log.
 SIGNOFF_THREADS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -142,29 +115,34 @@ measure = python3 scripts/peak_memory.py --out $(SIGNOFF_USAGE) --label $(1) --
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_USAGE)
-	@$(MAKE) --no-print-directory eco1-src floorplan
+	@$(MAKE) --no-print-directory r14-src r21-src
+	@$(call measure,layout-1.0) $(MAKE) --no-print-directory views
 ifeq ($(SIGNOFF_BESIDE),1)
+	@$(MAKE) --no-print-directory r14-views
 	@failed=""; \
-	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff > $(SIGNOFF_OUT)/release-2.0.log 2>&1 & grade=$$!; \
-	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1.3.1 || failed="$$failed 1.3.1"; \
-	wait $$grade || failed="$$failed 2.0"; \
-	tail -n 40 $(SIGNOFF_OUT)/release-2.0.log; \
+	$(call measure,release-2.1) $(MAKE) --no-print-directory g1250-signoff > $(SIGNOFF_OUT)/release-2.1.log 2>&1 & grade=$$!; \
+	$(call measure,release-1.4) $(MAKE) --no-print-directory r14-signoff || failed="$$failed 1.4"; \
+	wait $$grade || failed="$$failed 2.1"; \
+	tail -n 40 $(SIGNOFF_OUT)/release-2.1.log; \
 	cat $(SIGNOFF_USAGE); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 else
 	@failed=""; \
-	$(call measure,line-1175) $(MAKE) --no-print-directory signoff-1.3.1 || failed="$$failed 1.3.1"; \
-	$(call measure,release-2.0) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.0"; \
+	$(call measure,release-1.4) $(MAKE) --no-print-directory r14-signoff || failed="$$failed 1.4"; \
+	$(call measure,release-2.1) $(MAKE) --no-print-directory g1250-signoff || failed="$$failed 2.1"; \
 	cat $(SIGNOFF_USAGE); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 endif
 
+# EARLIER RELEASES
+# The targets below rebuild and sign off releases 1.0 to 1.3.1 from the
+# scripts and patches under eco/. Neither make signoff nor CI runs them.
+
 # The 1.175 GHz line from an empty build: the layouts of 1.0 to 1.2 to
 # their views, held to the released ones, the early constraint check on
-# 1.0's placed design (CI runs it on the grade's alone), then release
-# 1.3.1's part.
+# 1.0's placed design, then release 1.3.1's part.
 signoff-1.3.1:
 	@failed=""; \
 	$(call measure,layouts-1.0-1.2) $(MAKE) --no-print-directory views eco1-views spare-views || failed="$$failed layouts"; \

@@ -2,8 +2,9 @@ include = "signoff/dpd_adapter_1250.limits.toml"
 design = "grade/1250/design.json"
 patience = 3
 
-# The 1.25 GHz grade: release 1.1's RTL, patched under build/eco1/src, laid
-# out again at 800 ps in its own build folder.
+# Release 2.1 of the 1.25 GHz grade: release 1.1's RTL with the sequencer
+# patch, copied under build/r21/src, laid out at 800 ps in its own build
+# folder.
 [files]
 synth = "build/g1250/flow/synth/dpd_adapter.v"
 def = "build/g1250/flow/final/dpd_adapter.def"

@@ -11,12 +11,12 @@ G1250_STITCH_LOG     ?= $(G1250_FLOW)/place/log.txt
 G1250_AREA           := $(G1250_FLOW)/synth/cell_usage.txt
 
 # Release 1.0's floorplan, whose outline, pins, macros and grid the grade
-# keeps, and release 1.1's synthesis and abstract
-G1250_RELEASED_DEF   ?= $(ECO1_FLOORPLAN_DEF)
-G1250_AREA_REFERENCE ?= $(ECO1_SYNTH)/cell_usage.txt
-G1250_REFERENCE_LEF  ?= $(ECO1_FLOW)/final/dpd_adapter.lef
+# keeps, the grade's RTL synthesized at 851 ps, and release 1.4's abstract
+G1250_RELEASED_DEF   ?= $(BASE_FLOW)/floorplan/dpd_adapter.def
+G1250_AREA_REFERENCE ?= $(R21_REFERENCE)/synth/cell_usage.txt
+G1250_REFERENCE_LEF  ?= $(R14_FINAL)/dpd_adapter.lef
 
-# Growth of the standard-cell area over release 1.1's synthesis, in percent
+# Growth of the standard-cell area over the synthesis at 851 ps, in percent
 G1250_AREA_BUDGET    ?= 1.5
 
 G1250_POWER_PERIOD    = $(shell awk 'BEGIN { printf "%.3f", $(G1250_PERIOD) / 1000 }')
@@ -27,8 +27,7 @@ G1250_POWER_GATES    := ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
 g1250_check_args  = FLOW_DIR=$(G1250_FLOW) CORE_PERIOD=$(G1250_PERIOD) GRADE_SETTINGS=$(G1250_SETTINGS) CHECKS_DIR=$(G1250_CHECKS)
 g1250_layout_args = $(g1250_check_args) -o $(G1250_FINAL)/final.odb
 
-g1250_xcheck_args = XCHECK_DIR=$(G1250_CHECKS)/xcheck XCHECK_RTL="$(eco1_rtl)" XCHECK_BENCH=$(ECO1_SRC)/tests/xcheck/xcheck_tb.sv \
-	XCHECK_THREADS=$(THREADS)
+g1250_xcheck_args = XCHECK_DIR=$(G1250_CHECKS)/xcheck $(call line_xcheck_args,$(R21_SRC))
 
 .PHONY: g1250-checks g1250-check-faults g1250-floorplan-check g1250-floorplan-faults g1250-scan-check g1250-xcheck-netlist g1250-xcheck-fault \
 	g1250-check-cells g1250-power-ratios g1250-check-flow g1250-pin-map-check g1250-check-views g1250-check-views-faults
@@ -36,7 +35,7 @@ g1250_xcheck_args = XCHECK_DIR=$(G1250_CHECKS)/xcheck XCHECK_RTL="$(eco1_rtl)" X
 # ALL CHECKS
 # Each runs even if one before it failed, and the target fails at the end if
 # any did.
-g1250-checks: eco1-src
+g1250-checks: r21-src
 	@failed=""; \
 	$(MAKE) --no-print-directory g1250-floorplan-check g1250-floorplan-faults || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory g1250-scan-check || failed="$$failed scan-check"; \
@@ -55,15 +54,14 @@ g1250-check-faults: g1250-floorplan-faults g1250-xcheck-fault g1250-check-views-
 
 # FLOORPLAN CHECK
 # The grade's settings follow 1.0's. Its floorplan must equal the released
-# one, and its synthesis stay within the area budget of release 1.1's.
+# one, and its synthesis stay within the area budget of its own RTL's
+# synthesis at 851 ps.
 # Arguments: floorplan DEF, further settings, cell usage report
 g1250_floorplan_run = python3 scripts/check_floorplan.py --def $(G1250_PLACE_DEF) --floorplan $(1) \
 	--settings flow/settings.tcl --settings $(G1250_SETTINGS)$(if $(2), --settings $(2)) --released $(G1250_RELEASED_DEF) \
 	--area $(3) --area-reference $(G1250_AREA_REFERENCE) --area-budget $(G1250_AREA_BUDGET)
 
-# Release 1.1's synthesis gives the area reference, and make signoff no
-# longer builds it before the grade.
-g1250-floorplan-check: | $(ECO1_NETLIST)
+g1250-floorplan-check: | r21-reference
 	$(call g1250_floorplan_run,$(G1250_FLOORPLAN_DEF),,$(G1250_AREA))
 
 # Each fault must fail its own item alone, and an area report without the
@@ -80,7 +78,7 @@ else \
 fi;
 endef
 
-g1250-floorplan-faults: | $(ECO1_NETLIST)
+g1250-floorplan-faults: | r21-reference
 	@rm -rf $(G1250_CHECKS)/floorplan && mkdir -p $(G1250_CHECKS)/floorplan
 	@python3 tests/cases/move_pin.py $(G1250_FLOORPLAN_DEF) $(G1250_CHECKS)/floorplan/pin_track.def cap0_tvalid --tracks 1
 	@echo 'set utilization_max 0.60' > $(G1250_CHECKS)/floorplan/utilization_low.tcl
@@ -104,14 +102,14 @@ g1250-scan-check:
 	  SCAN_DIR=$(G1250_CHECKS)/scan SCAN_THREADS=$(THREADS) XCHECK_DIR=$(G1250_CHECKS)/xcheck SCAN_CELL_DIR=$(G1250_CHECKS)/xcheck/cells
 
 # FOUR-STATE RESET CHECK
-g1250-xcheck-netlist: eco1-src
+g1250-xcheck-netlist: r21-src
 	@$(MAKE) --no-print-directory xcheck-netlist $(g1250_check_args) $(g1250_xcheck_args) NETLIST=$(G1250_FINAL)/dpd_adapter.v
 
 # A copy of the final netlist whose capture unit gate, an SLVT cell in the
 # grade, has its enable tied low must fail the reset check at that gate.
 G1250_XCHECK_FAULT := $(G1250_CHECKS)/xcheck_fault
 
-g1250-xcheck-fault: eco1-src
+g1250-xcheck-fault: r21-src
 	@mkdir -p $(G1250_XCHECK_FAULT)
 	@sed -E 's/^( ICGx1_ASAP7_75t_SL \\u_capture0\.u_gate\.u_icg  \(\.ENA\()[^)]*\)/\11'"'"'b0)/' $(G1250_FINAL)/dpd_adapter.v \
 	  > $(G1250_XCHECK_FAULT)/gate_closed.v
@@ -132,9 +130,9 @@ g1250-check-cells:
 # The bench runs the grade's netlist at the grade's period, so every
 # clock-gate cell in it must be one that the power script models, and the
 # power target must pass the period on rather than run at 1.0's.
-g1250_power_args = $(g1250_layout_args) POWER_BENCH=$(ECO1_BENCH) POWER_SIM_THREADS=$(THREADS) POWER_PERIOD=$(G1250_POWER_PERIOD)
+g1250_power_args = $(g1250_layout_args) POWER_BENCH=$(R21_BENCH) POWER_SIM_THREADS=$(THREADS) POWER_PERIOD=$(G1250_POWER_PERIOD)
 
-g1250-power-ratios: eco1-src
+g1250-power-ratios: r21-src
 	@test -f $(G1250_FINAL)/dpd_adapter.v || { echo "g1250-power-ratios: no netlist at $(G1250_FINAL)/dpd_adapter.v"; exit 1; }
 	@gates=$$(awk '$$1 ~ /^ICG/ { print $$1 }' $(G1250_FINAL)/dpd_adapter.v | sort -u | paste -s -d ' ' -); \
 	for gate in $$gates; do \
@@ -164,20 +162,20 @@ g1250-pin-map-check:
 	@mkdir -p $(G1250_CHECKS)/pin_map
 	@$(MAKE) --no-print-directory pin-map pin-map-check PIN_MAP_DEF=$(G1250_FINAL)/dpd_adapter.def \
 	  PIN_MAP_DIR=$(G1250_CHECKS)/pin_map PIN_MAP_OUT=$(G1250_CHECKS)/pin_map/pin_map.rst
-	@$(call eco1_pin_map_text,doc/pin_map.rst) > $(G1250_CHECKS)/pin_map/committed.txt
-	@$(call eco1_pin_map_text,$(G1250_CHECKS)/pin_map/pin_map.rst) > $(G1250_CHECKS)/pin_map/grade.txt
+	@$(call pin_map_text,doc/pin_map.rst) > $(G1250_CHECKS)/pin_map/committed.txt
+	@$(call pin_map_text,$(G1250_CHECKS)/pin_map/pin_map.rst) > $(G1250_CHECKS)/pin_map/grade.txt
 	@diff $(G1250_CHECKS)/pin_map/committed.txt $(G1250_CHECKS)/pin_map/grade.txt > $(G1250_CHECKS)/pin_map/grade.diff \
 	  || { head -n 20 $(G1250_CHECKS)/pin_map/grade.diff; echo "g1250-pin-map-check: FAIL, the grade's pins differ from doc/pin_map.rst"; exit 1; }
 	@echo "g1250-pin-map-check: PASS, doc/pin_map.rst matches $(G1250_FINAL)/dpd_adapter.def"
 	@python3 tests/cases/move_pin.py $(G1250_FINAL)/dpd_adapter.def $(G1250_CHECKS)/pin_map/pin_east.def cap0_tvalid
 	@$(PIN_MAP) --def $(G1250_CHECKS)/pin_map/pin_east.def --out $(G1250_CHECKS)/pin_map/pin_east.rst > /dev/null
-	@$(call eco1_pin_map_text,$(G1250_CHECKS)/pin_map/pin_east.rst) > $(G1250_CHECKS)/pin_map/pin_east.txt
+	@$(call pin_map_text,$(G1250_CHECKS)/pin_map/pin_east.rst) > $(G1250_CHECKS)/pin_map/pin_east.txt
 	@if cmp -s $(G1250_CHECKS)/pin_map/committed.txt $(G1250_CHECKS)/pin_map/pin_east.txt; then \
 	  echo "g1250-pin-map-check: FAIL, a moved pin gave the committed map"; exit 1; fi
 	@echo "g1250-pin-map-check: PASS, a DEF with cap0_tvalid on the east edge gives another map"
 
 # HAND-OFF VIEWS
-# The abstract must equal release 1.1's, and the view copy the final
+# The abstract must equal release 1.4's, and the view copy the final
 # stage's.
 g1250-check-views:
 	@cmp $(G1250_FINAL)/dpd_adapter.lef $(G1250_FLOW)/views/dpd_adapter.lef \

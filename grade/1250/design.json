@@ -1,27 +1,27 @@
 {
   "top": "dpd_adapter",
   "files": [
-    "build/eco1/src/rtl/dpd_adapter.sv",
-    "build/eco1/src/rtl/dpd_basis.sv",
-    "build/eco1/src/rtl/dpd_capture.sv",
-    "build/eco1/src/rtl/dpd_capture_ram.sv",
-    "build/eco1/src/rtl/dpd_cdc_handshake.sv",
-    "build/eco1/src/rtl/dpd_clock_gate.sv",
-    "build/eco1/src/rtl/dpd_coef.sv",
-    "build/eco1/src/rtl/dpd_cordic_rotate.sv",
-    "build/eco1/src/rtl/dpd_cordic_vector.sv",
-    "build/eco1/src/rtl/dpd_gain.sv",
-    "build/eco1/src/rtl/dpd_hub.sv",
-    "build/eco1/src/rtl/dpd_lane.sv",
-    "build/eco1/src/rtl/dpd_matrix_bank.sv",
-    "build/eco1/src/rtl/dpd_reset_sync.sv",
-    "build/eco1/src/rtl/dpd_ring_bridge.sv",
-    "build/eco1/src/rtl/dpd_ring_divider.sv",
-    "build/eco1/src/rtl/dpd_ring_node.sv",
-    "build/eco1/src/rtl/dpd_sequencer.sv",
-    "build/eco1/src/rtl/dpd_sync.sv",
-    "build/eco1/src/rtl/dpd_threshold_ram.sv",
-    "build/eco1/src/rtl/dpd_threshold_store.sv"
+    "build/r21/src/rtl/dpd_adapter.sv",
+    "build/r21/src/rtl/dpd_basis.sv",
+    "build/r21/src/rtl/dpd_capture.sv",
+    "build/r21/src/rtl/dpd_capture_ram.sv",
+    "build/r21/src/rtl/dpd_cdc_handshake.sv",
+    "build/r21/src/rtl/dpd_clock_gate.sv",
+    "build/r21/src/rtl/dpd_coef.sv",
+    "build/r21/src/rtl/dpd_cordic_rotate.sv",
+    "build/r21/src/rtl/dpd_cordic_vector.sv",
+    "build/r21/src/rtl/dpd_gain.sv",
+    "build/r21/src/rtl/dpd_hub.sv",
+    "build/r21/src/rtl/dpd_lane.sv",
+    "build/r21/src/rtl/dpd_matrix_bank.sv",
+    "build/r21/src/rtl/dpd_reset_sync.sv",
+    "build/r21/src/rtl/dpd_ring_bridge.sv",
+    "build/r21/src/rtl/dpd_ring_divider.sv",
+    "build/r21/src/rtl/dpd_ring_node.sv",
+    "build/r21/src/rtl/dpd_sequencer.sv",
+    "build/r21/src/rtl/dpd_sync.sv",
+    "build/r21/src/rtl/dpd_threshold_ram.sv",
+    "build/r21/src/rtl/dpd_threshold_store.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,10 +51,10 @@
   "bench": {
     "top": "dpd_adapter_tb",
     "files": [
-      "build/eco1/src/tb/dpd_adapter_tb.sv"
+      "build/r21/src/tb/dpd_adapter_tb.sv"
     ],
     "inc": [
-      "build/eco1/src/tb"
+      "build/r21/src/tb"
     ],
     "data": [
       "tests/cases"
