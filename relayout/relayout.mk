@@ -131,7 +131,8 @@ r21-bench-short:
 # UNIT BENCHES
 # The update engine at every lane count on the mended sequencer, and the
 # unit benches of the skipped counts (release 1.1) and of the ceiling
-# history (release 1.3) on each line's copy.
+# history (release 1.3) on each line's copy. The engine's modules are the
+# same files in both lines, so it runs on 1.4's copy alone.
 line_engine_sources = $(1)/rtl/dpd_clock_gate.sv macros/fakeregfile_128x64.sv $(1)/rtl/dpd_matrix_bank.sv $(1)/rtl/dpd_lane.sv \
 	$(1)/rtl/dpd_gain.sv $(1)/rtl/dpd_hub.sv $(1)/rtl/dpd_coef.sv $(1)/rtl/dpd_sequencer.sv tests/unit/engine_tb.sv
 
@@ -144,8 +145,6 @@ r14-unit: r14-src
 	@$(MAKE) --no-print-directory eco2-unit ECO2_UNIT_RTL=$(R14_SRC)/rtl ECO2_UNIT_OUT=$(R14_DIR)/unit_ceiling
 
 r21-unit: r21-src
-	@$(MAKE) --no-print-directory unit-engine-cases unit-engine-sweep ENGINE_DIR=$(R21_DIR)/engine \
-	  ENGINE_SOURCES="$(call line_engine_sources,$(R21_SRC))"
 	@$(MAKE) --no-print-directory eco1-unit ECO1_UNIT_RTL=$(R21_SRC)/rtl ECO1_UNIT_OUT=$(R21_DIR)/unit_skip
 
 # CLOCK-GATE AND RESET CHECKS ON THE RTL
