@@ -81,7 +81,7 @@ ci:
 	$(MAKE) unit r14-unit r21-unit
 	$(MAKE) r14-gate-check gate-check-mutants
 	$(MAKE) r14-xcheck r21-xcheck
-	$(MAKE) r14-bench-short r21-bench-short
+	$(MAKE) r14-bench-short r21-bench-short r14-bench-faults r21-bench-faults
 	$(MAKE) r14-ci
 	$(MAKE) g1250-ci
 

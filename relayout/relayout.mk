@@ -128,6 +128,39 @@ r14-bench-short:
 r21-bench-short:
 	@$(MAKE) --no-print-directory r21-bench LINE_TESTS_RUN="$(LINE_SHORT_TESTS)"
 
+# UNMENDED SEQUENCER
+# Each line's bench on a copy of its RTL with the sequencer patch taken out
+# must fail each sequencer case with the case's own message.
+LINE_FAULT_TESTS := silent reset_core control
+line_fault_match_silent     := over the bound of 644 cycles
+line_fault_match_reset_core := was not skipped at FLOOR
+line_fault_match_control    := an init walk before set
+
+# Arguments: copy folder, fault folder, bench period, release
+define line_bench_faults
+@rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/rtl $(1)/tb $(2)/
+@patch -R -d $(2) -p1 --no-backup-if-mismatch -s < $(RELAYOUT)/rtl.patch || { echo "$(4): the sequencer patch does not come out"; exit 1; }
+@$(MAKE) --no-print-directory bench BENCH_RTL="$(addprefix $(2)/,$(FLOW_RTL)) $(LINE_MACROS)" BENCH_FILES=$(2)/tb/dpd_adapter_tb.sv \
+  BENCH_INCDIR=$(2)/tb BENCH_OUT=$(2)/out BENCH_PERIOD=$(3) BENCH_TESTS="$(LINE_FAULT_TESTS)" > $(2)/bench.txt 2>&1; \
+failed=""; \
+for test in $(LINE_FAULT_TESTS); do \
+  case $$test in silent) match='$(line_fault_match_silent)';; reset_core) match='$(line_fault_match_reset_core)';; *) match='$(line_fault_match_control)';; esac; \
+  first=$$(grep -m 1 '^BENCH FAIL' $(2)/out/logs/$$test.log 2>/dev/null); \
+  if echo "$$first" | grep -q -F "$$match"; then echo "$(4) unmended: $$test caught, $$first" | cut -c 1-200; \
+  else echo "$(4) unmended: $$test not caught as expected, see $(2)/out/logs/$$test.log"; failed="$$failed $$test"; fi; \
+done; \
+test -z "$$failed" || { echo "$(4) unmended: FAIL, not caught:$$failed"; exit 1; }; \
+echo "$(4) unmended: PASS, every sequencer case failed on the unmended sequencer"
+endef
+
+.PHONY: r14-bench-faults r21-bench-faults
+
+r14-bench-faults: r14-src
+	$(call line_bench_faults,$(R14_SRC),$(R14_DIR)/unmended,0.851,1.4)
+
+r21-bench-faults: r21-src
+	$(call line_bench_faults,$(R21_SRC),$(R21_DIR)/unmended,0.800,2.1)
+
 # UNIT BENCHES
 # The update engine at every lane count on the mended sequencer, and the
 # unit benches of the skipped counts (release 1.1) and of the ceiling
@@ -178,7 +211,7 @@ r14-signoff: r14-src
 	$(MAKE) --no-print-directory r14-early || failed="$$failed early"; \
 	$(MAKE) --no-print-directory r14-check-route || failed="$$failed check-route"; \
 	$(MAKE) --no-print-directory r14-equivalence || failed="$$failed equivalence"; \
-	$(MAKE) --no-print-directory r14-bench r14-unit || failed="$$failed bench"; \
+	$(MAKE) --no-print-directory r14-bench r14-bench-faults r14-unit || failed="$$failed bench"; \
 	$(MAKE) --no-print-directory r14-gate-check r14-xcheck || failed="$$failed rtl-checks"; \
 	$(MAKE) --no-print-directory r14-checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make r14-signoff: failed:$$failed"; exit 1; fi; \

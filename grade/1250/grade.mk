@@ -100,7 +100,7 @@ g1250-signoff: r21-src
 	$(MAKE) --no-print-directory g1250-early || failed="$$failed early"; \
 	$(MAKE) --no-print-directory g1250-check-route || failed="$$failed check-route"; \
 	$(MAKE) --no-print-directory g1250-equivalence || failed="$$failed equivalence"; \
-	$(MAKE) --no-print-directory r21-bench r21-unit || failed="$$failed bench"; \
+	$(MAKE) --no-print-directory r21-bench r21-bench-faults r21-unit || failed="$$failed bench"; \
 	$(MAKE) --no-print-directory r21-gate-check r21-xcheck || failed="$$failed rtl-checks"; \
 	$(MAKE) --no-print-directory g1250-checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make g1250-signoff: failed:$$failed"; exit 1; fi; \
