@@ -167,11 +167,13 @@ ECO
 ---
 
 ``flow/eco.tcl`` extracts the routed layout and counts what is still open:
-setup and hold endpoints, slew, capacitance and fanout violations and the
-router's markers. While any remain, it runs a round, at most two:
+failing setup endpoints, hold endpoints under 3 ps of slack, slew,
+capacitance and fanout violations and the router's markers. While any
+remain, it runs a round, at most two:
 
 #. fillers out, incremental global routing opened,
-#. ``repair_design``, setup and hold repair with 2 ps of margin,
+#. ``repair_design``, setup repair with 2 ps of margin and hold repair with
+   3 ps,
 #. legalization with every unchanged cell locked,
 #. the wires of every net whose pins changed or moved taken off,
 #. incremental global routing closed, detailed routing of those nets,

@@ -14,6 +14,55 @@ Every figure below that a report gives is collected in the last section,
 Macquarie-DPD pin map, which is generated from the final DEF. These two are
 the places to refresh after a rebuild.
 
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 (``clk`` at 851 ps) and 2.1 (``clk`` at 800 ps) are the current
+releases of the two lines. Each is its line's function with the mended
+sequencer (specification, sections "Schedule" and "Initialization"): 1.4 has
+release 1.3's registers, 2.1 release 1.1's. Both are new layouts, so every
+mask is new. For integration:
+
+* The abstract is unchanged. The outline, the pins, the macros and the
+  supply straps are read from release 1.0's floorplan, the LEF of 1.4 must
+  equal 1.0's and that of 2.1 must equal 1.4's (``make r14-check-views``,
+  ``make g1250-check-views``), and the pin map is unchanged.
+* The Liberty views, netlist, SPEF, GDS and SDC are the new layouts' own.
+  ``make r14-views`` writes 1.4's into ``build/r14/flow/views/`` and
+  ``make g1250-views`` 2.1's into ``build/g1250/flow/views/``. The top must
+  be timed again with them.
+* Firmware sees one change. A band whose other band is silent updates every
+  617 core cycles at two lanes, as with both bands active, where the earlier
+  releases took 659. Registers, addresses and ``ID`` are those of 1.3 (1.4)
+  and 1.1 (2.1).
+* Neither layout has spare cells. The spare groups of release 1.2, which
+  1.3 used for its metal-only change, are not placed in 1.4, so a later
+  metal-only change needs spare cells placed first.
+* The sign-off configurations are ``signoff/dpd_adapter_1175.toml`` (1.4)
+  and ``signoff/dpd_adapter_1250.toml`` (2.1), with the block's locked
+  limits. ``make signoff`` builds both and signs them off with their own
+  checks.
+
+.. list-table:: Scan chains of releases 1.4 and 2.1
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - End to end
+   * - 0 to 6
+     - ``clk``
+     - 1,199
+     - inverted
+   * - 7 to 15
+     - ``clk``
+     - 1,198
+     - not inverted
+   * - 16
+     - ``ring_clk``
+     - 648 (1.4), 646 (2.1)
+     - not inverted
+
 Release 1.1
 -----------
 
@@ -86,8 +135,9 @@ Release 2.0, the 1.25 GHz grade
 
 Release 2.0 is release 1.1's function with ``clk`` at 800 ps (1.25 GHz),
 laid out again in ``build/g1250`` (specification, section "The 1.25 GHz grade
-(release 2.0)"). ``ring_clk``, the shift mode and every port budget in ps
-are unchanged. For a top that takes the grade in place of 1.1:
+(releases 2.0 and 2.1)"). ``ring_clk``, the shift mode and every port budget in ps
+are unchanged. The grade's targets now build release 2.1; release 2.0 builds
+from commit 6f73a7a. For a top that takes the grade in place of 1.1:
 
 * The LEF is shared. The grade's LEF equals 1.1's byte for byte, which
   ``make g1250-check-views`` compares, so the floorplan, the pins, the
@@ -404,9 +454,10 @@ the chip grid above it, so the chip grid must stay within what remains of the
 Clocks
 ------
 
-``clk`` and ``ring_clk`` are asynchronous to each other. Every path between
-them ends on a two-flop synchronizer or on a word held by a toggle
-handshake, so the top level needs no phase relation between them.
+``clk`` and ``ring_clk`` are asynchronous to each other, and both run in the
+functional mode. Every path between them ends on a two-flop synchronizer or
+on a word held by a toggle handshake, so the top level needs no phase
+relation between them.
 
 ``clk`` enters at the south edge below the hub. The tree starts with a root
 buffer at the pin, a trunk buffer at the centre of the core and one driver
@@ -510,7 +561,9 @@ At power-on each reset must stay low for its own minimum with both clocks
 running. The order of release is free. The testbench holds both low for 10
 ring cycles and releases ``rst_n`` first, then ``ring_rst_n`` one ring cycle
 later. The host sends no frame while ``ring_rst_n`` is low, and the node
-takes a frame that starts in the first ring cycle after it rises.
+takes a frame whose first byte is sampled at the first rising edge of
+``ring_clk`` after it rises, or later. A rise within the setup time of the
+reset synchronizer counts as a rise after that edge.
 
 Either reset can also be asserted alone. A core reset leaves the ring
 registers as they were, and the node sends every control value to the core

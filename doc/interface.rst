@@ -62,7 +62,8 @@ Ports
      - 1
      - ``clk``
      - east
-     - beat valid, held until ``coef_ready``
+     - beat valid, held until ``coef_ready``. It can drop between the beats
+       of a set.
    * - ``coef_ready``
      - in
      - 1
@@ -154,9 +155,12 @@ domain. Unused bits read as zero and are ignored on write.
      - ``STATUS``
      - read
      -
-     - bit 0 core in reset; bit 1 running; bit 2 band 0 silent; bit 3 band 1
-       silent; bit 4 band 0 at ceiling; bit 5 band 1 at ceiling; bit 6 init
-       walk busy; bit 7 control values received by the core and not yet
+     - bit 0 core in reset; bit 1 running (``RUN`` = 1 is in force, or an
+       update already requested has not run its step 6, or an init walk is
+       running); bit 2 (3) band 0 (1) silent in the block in training, or in
+       the last block while idle; bit 4 band 0 at ceiling; bit 5 band 1 at
+       ceiling; bit 6 init walk busy (an ``INIT`` has been taken and its walk
+       has not ended); bit 7 control values received by the core and not yet
        sampled (at the next basis request, or at once while idle)
        (release 1.3:) bit 8 band 0 has been at ceiling since the last read
        of ``STATUS`` or the ring reset; bit 9 the same for band 1; a read
@@ -171,7 +175,8 @@ domain. Unused bits read as zero and are ignored on write.
      - read
      -
      - 31:0 number of updates run before the first update that used the
-       last control values received
+       last control values received. Until an update has used them,
+       ``APPLIED`` keeps its earlier value.
    * - 0x09
      - ``SKIPPED`` (release 1.1)
      - read
@@ -187,13 +192,21 @@ domain. Unused bits read as zero and are ignored on write.
 
 A read of ``THRESHOLD`` or of an unlisted address, and a write to a read-only
 address, is answered with ``KIND`` 3 (refused). Status values are copied from
-the core continuously and can be a few ring cycles old.
+the core continuously and can be up to 9 ring cycles old.
 
+While the core is in reset ``STATUS`` bit 7 reads 1, because the values wait
+to be sent again. Bits 1 to 6 read 0 until fresh status has arrived.
 ``UPDATES``, ``APPLIED`` and ``SKIPPED`` read 0 from a reset of either domain
-until the first status word after it has arrived, a few ring cycles after
+until the first status word after it has arrived, at most 6 ring cycles after
 both resets have ended. Each frame reads one register, so two of them read in
 turn are not one snapshot, and an update or a skip can fall between the
 reads.
+
+The init walk waits until the coefficient sets of the updates before it have
+been sent, so a stalled ``coef_ready`` keeps bit 6 set. An ``INIT`` taken
+while a requested sample still waits for its updates to start runs after
+that sample's updates, and bit 6 reads 0 until that sample's buffers have
+moved to the hub, shortly before its first update starts.
 
 ``SKIPPED`` belongs to release 1.1 (see the specification's section on
 skipped-update counts). Its counts are cleared only by the core reset, so
@@ -211,10 +224,11 @@ A core reset alone, ``INIT``, ``RUN`` = 0 and a refused write to ``STATUS``
 leave them, and they are not forced to 0 while the status is stale.
 
 * The first read after a ring reset alone can return 1, because the core
-  keeps its ceiling flag and fresh status arrives a few ring cycles later.
+  keeps its ceiling flag and fresh status arrives at most 6 ring cycles
+  later.
 * A band stopped after an update at the ceiling reads 1 at every poll.
-* An episode can last one update interval alone (about 620 core cycles) when
-  the other band is silent; the bits still catch it.
+* An episode can last one update interval alone (617 core cycles at two
+  lanes) when the other band is silent, and the bits still catch it.
 * Any read of ``STATUS`` clears both bits, so software that polls ``STATUS``
   for its other bits must keep what it read.
 * ``ID`` is unchanged, so a register read cannot tell release 1.3 from 1.2

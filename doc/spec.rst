@@ -224,9 +224,11 @@ Threshold store
 Each band has a 64 x 28 SRAM: eight sets of eight words, word address
 ``set * 8 + word``. A threshold word holds ``beta`` in bits 16:0; bits 27:17
 are written as given and ignored. Words 6 and 7 of a set are not read. The
-ring writes words one at a time. A ring write waits one cycle behind a basis
-read of the same SRAM. The SRAMs are not initialized, so software writes
-every set that it selects before starting.
+ring writes words one at a time. A ring write waits behind the basis reads of
+the same SRAM. The six words of a sample are read together, so a ring write
+takes effect from one sample on. The SRAMs are not initialized, so software
+writes every set that it selects before starting. Resets and scan shift leave
+the threshold words as they are.
 
 Update
 ------
@@ -312,8 +314,15 @@ Initialization
 
 After a core reset and on the ``INIT`` command, ``P`` of both bands is set to
 ``1.0 * I`` (diagonal ``2**20``, other entries zero) and ``w`` to zero. The
-``init`` walk writes every entry of all 16 banks and takes ``576 / LANES``
-cycles plus a few; training does not start before it ends.
+``init`` walk writes every entry of all 16 banks in ``24 * ceil(24 / LANES)``
+cycles (288 at two lanes), and training does not start before it ends.
+
+With ``coef_ready`` high an ``INIT`` adds ``65 + 24 * ceil(24 / LANES)``
+cycles between two updates, 353 at two lanes. The walk waits 42 cycles for
+the set of the update before it to leave the port, drains for 21 cycles after
+its writes, and 2 idle cycles precede the next update. At two lanes the
+update after the walk starts 970 cycles after the one before it, against
+617.
 
 Schedule
 --------
@@ -330,16 +339,21 @@ is issued: threshold set, forgetting factor and its inverse, throttle, floor
 (which takes effect at the next block), run and the ``INIT`` command. They then
 apply to both updates of that sample. While the sequencer is idle (stopped,
 or waiting for a full half) it samples them every cycle. No value ever changes
-inside an update. Register ``APPLIED`` reports the number of updates run
-before the first update that used the last values received. A block's silent
-flags are decided from the floor held when the block starts, so a new floor
-applies from the next block. ``INIT`` in the middle of a block resets ``P``
-and ``w`` only; the tap history stays.
+inside an update, and the values of one control word always act together.
+Register ``APPLIED`` reports the number of updates run before the first
+update that used the last values received. A block's silent flags are
+decided with the floor in force when the sequencer issues the block's first
+basis request, so a new floor applies from the next block. ``INIT`` in the
+middle of a block resets ``P`` and ``w`` only; the tap history stays.
 
 ``RUN`` = 0 stops the walk before the next basis request; updates already
 requested complete. ``RUN`` = 1 resumes from the next sample of the current
 half. ``INIT`` is a command: the next sample boundary runs the init walk
-first.
+first, and one command gives exactly one walk. An ``INIT`` that reaches the
+core before the walk of an earlier one has started can share that walk. An
+``INIT`` written with ``RUN`` = 0 runs its walk once the updates already
+requested have completed. The walk waits until the coefficient sets of the
+updates before it have been sent.
 
 Skipped-update counts (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,9 +392,13 @@ The ``THROTTLE`` register gives the least number of cycles from the first
 matrix read of one update to the first matrix read of the next. Zero leaves
 the natural interval. The quarter-rate workload uses ``4 * 338 = 1352``.
 
-A band's update does not start until the coefficient set of its previous update
-has been sent, so ``coef_ready`` low stalls the schedule and never drops or
-mixes a set.
+A band's update starts as soon as the schedule allows. Only its step 6,
+which overwrites the band's ``w`` that the coefficient port reads, waits
+until the band's previous coefficient set has left the port. With
+``coef_ready`` high this never waits, so a band that updates back to back
+because the other band is silent keeps the interval of the table below. With
+``coef_ready`` low the schedule stalls at step 6 and never drops or mixes a
+set.
 
 Each lane serves the rows ``i`` with ``i mod LANES`` equal to its index. A
 row costs the lane 51 issue cycles (24 in step 1, 24 in step 5, one each in
@@ -531,9 +549,11 @@ response frame before it sends the next request. Frames pass a node in
 order, through a 16-byte buffer; the node's own response goes out when no
 passed frame is in progress.
 
-The node takes a frame that starts in the first ring cycle after
-``ring_rst_n`` rises. The host sends nothing while ``ring_rst_n`` is low; a
-frame cut by a ring reset is lost and not answered.
+The node takes a frame whose first byte is sampled at the first rising edge
+of ``ring_clk`` after ``ring_rst_n`` rises, or later. A rise within the
+setup time of the reset synchronizer counts as a rise after that edge. The
+host sends nothing while ``ring_rst_n`` is low; a frame cut by a ring reset
+is lost and not answered.
 
 Register and threshold addresses are listed in the interface notes. A write
 to ``LAMBDA`` is clipped to 0.98 .. 1.0 (``32113 .. 32768``), and the node then
@@ -542,7 +562,8 @@ sends the control values to the core.
 
 A threshold write is answered only after the core has written the SRAM. It is
 refused when the core is in reset as it arrives, or when a core reset starts
-before the core acknowledges it. No ring write is lost silently.
+before the core acknowledges it. No ring write is lost silently. The word of
+a refused write is unknown, so software writes it again.
 
 Clocks, resets and crossings
 ----------------------------
@@ -563,10 +584,11 @@ Clocks, resets and crossings
      - 10 ns
      - ring node, ring side of the crossings
 
-The clocks are asynchronous. Control values cross from the ring to the core by
-a toggle request with the data held stable, and the core's acknowledge toggles
-back. Threshold writes use a second such channel, and status crosses back to
-the ring on a third. Every synchronizer has two stages.
+The clocks are asynchronous, and both run in the functional mode. Control
+values cross from the ring to the core by a toggle request with the data held
+stable, and the core's acknowledge toggles back. Threshold writes use a
+second such channel, and status crosses back to the ring on a third. Every
+synchronizer has two stages.
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the ports.
 Each is synchronized into its own domain and used there as a synchronous
@@ -705,14 +727,15 @@ to within one flop. No chain ends on a synchronizer's first stage.
 through its test enable. In the RTL the scan outputs are tied low; the chains
 are added in the layout.
 
-The 1.25 GHz grade (release 2.0)
---------------------------------
+The 1.25 GHz grade (releases 2.0 and 2.1)
+-----------------------------------------
 
 Release 2.0 is a second speed grade of the block for a radio unit that clocks
 the core at 1.25 GHz (800 ps). Its function, registers, cycle schedule and
 update interval are those of release 1.1. At 617 cycles one update takes
 494 ns instead of 525 ns. ``ring_clk`` and the shift mode stay at 10 ns.
-Releases 1.0 and 1.1 stay at 851 ps.
+The 1.175 GHz line stays at 851 ps. Release 2.1 is the grade laid out again
+from release 1.1's RTL with the sequencer of release 1.4.
 
 The grade keeps the abstract of release 1.1, so that a top can take the views
 of either grade without a change to its floorplan:
@@ -722,8 +745,8 @@ of either grade without a change to its floorplan:
   are then built from them by the same rules as in 1.0, and come out at the
   same places. The LEF of 2.0 equals that of 1.1.
 * Synthesis runs at 800 ps and may grow the standard-cell area by at most
-  1.5% over that of 1.1's netlist. Placement then starts at no more than 67%
-  utilization. The rest of the time comes from threshold voltage, the clock
+  1.5% over that of the same RTL synthesized at 851 ps. Placement then
+  starts at no more than 67% utilization. The rest of the time comes from threshold voltage, the clock
   tree and placement, which keep the footprint.
 
 The constraints are the files of 1.0, with the core period in ps taken from
@@ -825,14 +848,14 @@ word is fresh, and 0 while it is not.
 * Bits 4 and 5 keep the flag of the band's last update until its next one,
   and only the core reset clears that flag. After ``INIT``, after
   ``RUN`` = 0 or after a ring reset alone, a flag of 1 that the core still
-  holds sets the sticky bit again as soon as fresh status arrives, a few ring
-  cycles after the reset. The first read after a ring reset alone can
+  holds sets the sticky bit again as soon as fresh status arrives, at most 6
+  ring cycles after the reset. The first read after a ring reset alone can
   therefore return 1, and a stopped band whose last update ran at the ceiling
   reads 1 at every poll.
 * With the other band silent, a band updates back to back and rewrites its
   flag at each update, so an episode can show in bit 4 (5) for one update
-  interval alone, about 620 core cycles or 53 ring cycles. The status word
-  arrives every few ring cycles, so the sticky bit still catches it.
+  interval alone, 617 core cycles at two lanes or 52.5 ring cycles. A status
+  word arrives every 5 ring cycles, so the sticky bit still catches it.
 * Any read of ``STATUS`` clears both bits. Software that polls ``STATUS`` for
   its other bits must keep what it read.
 * ``ID`` is unchanged, so a register read cannot tell release 1.3 from 1.2
@@ -851,6 +874,15 @@ does.
 
 Release 1.3.1 is the signed-off form of release 1.3, with the same layout
 and masks. Its function is 1.3's.
+
+Release 1.4 (1.175 GHz line)
+----------------------------
+
+Release 1.4 is release 1.3's function with the sequencer's schedule, floor
+and ``INIT`` rules as sections "Schedule" and "Initialization" give them.
+It is laid out again at 851 ps with 1.0's flow and settings, from 1.0's
+floorplan, so the outline, pins, macros, grid and abstract are 1.0's, while
+every mask is new. The layout has no spare cells.
 
 Structure
 ---------
