@@ -46,10 +46,10 @@ unit: unit-engine
 # The sign-off command's own groups on the current release of each line,
 # each run with its own output folder: release 1.4 with coverage and
 # mutants, release 2.1's bench on its own RTL.
-function:
+function: r14-src
 	$(SIGNOFF) run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-function-grade:
+function-grade: r21-src
 	$(SIGNOFF) run $(G1250_CONFIG) --only design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/function_grade
 
 # EARLY CONSTRAINT CHECK ON THE PLACED DESIGN

@@ -56,7 +56,7 @@ r14-check-faults: r14-floorplan-faults r14-xcheck-fault r14-check-views-faults
 r14_floorplan_run = python3 scripts/check_floorplan.py --def $(R14_PLACE_DEF) --floorplan $(1) \
 	--settings flow/settings.tcl$(if $(2), --settings $(2)) --released $(R14_RELEASED_DEF)
 
-r14-floorplan-check: | $(FLOW_FLOORPLAN_DEF)
+r14-floorplan-check: | $(FLOW_FLOORPLAN_DB)
 	$(call r14_floorplan_run,$(R14_FLOORPLAN_DEF))
 
 # Each fault must fail its own item alone.
@@ -72,7 +72,7 @@ else \
 fi;
 endef
 
-r14-floorplan-faults: | $(FLOW_FLOORPLAN_DEF)
+r14-floorplan-faults: | $(FLOW_FLOORPLAN_DB)
 	@rm -rf $(R14_CHECKS)/floorplan && mkdir -p $(R14_CHECKS)/floorplan
 	@python3 tests/cases/move_pin.py $(R14_FLOORPLAN_DEF) $(R14_CHECKS)/floorplan/pin_track.def cap0_tvalid --tracks 1
 	@echo 'set utilization_max 0.60' > $(R14_CHECKS)/floorplan/utilization_low.tcl
