@@ -86,12 +86,12 @@ ci:
 	$(MAKE) g1250-ci
 
 # Release 1.4: the early check and the floorplan check on the placed
-# design, the flow through routing with its router and slack check, and the
-# proof of the routed netlist.
+# design, the flow through routing and its own timing ECO with the router
+# and slack check on the final stage, and the proof of the final netlist.
 r14-ci:
 	$(MAKE) r14-early
 	$(MAKE) r14-floorplan-check
-	$(MAKE) r14-route
+	$(MAKE) r14-final
 	$(MAKE) r14-check-route
 	$(MAKE) r14-equivalence
 

@@ -60,12 +60,14 @@ g1250-equivalence:
 
 # CONTINUOUS INTEGRATION
 # The grade's early check and floorplan check on the placed design, its
-# flow through detailed routing with its router and slack check, and the
-# proof of its last netlist.
+# flow through detailed routing and its own timing ECO with the router and
+# slack check on the final stage, and the proof of its final netlist. The
+# routed stage alone leaves hold misses of about 1 ps at the fast corner
+# that the ECO stage repairs.
 g1250-ci:
 	$(MAKE) g1250-early
 	$(MAKE) g1250-floorplan-check
-	$(MAKE) g1250-route
+	$(MAKE) g1250-final
 	$(MAKE) g1250-check-route
 	$(MAKE) g1250-equivalence
 
