@@ -100,6 +100,23 @@ The row marked "CI's own run" is CI's report of a submission.
      - pass
      - fresh clone, empty home, nothing else running; the cause of the
        rise over 93a30e1 was not traced
+   * - 6f73a7a (CI's own run)
+     - 2,130 s (35.5 min)
+     - pass
+     - CI's report of the submission of release 1.3.1
+   * - b0db985 (releases 1.4 and 2.1 replace the stages of 1.1 to 1.3.1)
+     - stopped after 2,125 s
+     - fail
+     - fresh clone, empty home, the recorded sign-off run of 2daadbe
+       beside it; the grade's routed stage left hold at -1.04 ps at the
+       fast corner, which its own ECO stage repairs, and CI read the routed
+       stage
+   * - 7eef2aa (both flows through their ECO and final stage; the tree of
+       45573e3)
+     - 2,602 s (43.4 min)
+     - pass
+     - fresh clone, empty home, the recorded sign-off run of 2daadbe
+       beside it (eight jobs each, on 15 cores)
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
@@ -194,3 +211,15 @@ starts from 1.2's database, and 1.1's unit bench stays. CI's own run of the
 last submission before this change (5dc35e6) took 2,051 s, over the
 30-minute aim; the run of 93a30e1 alone on the machine took 1,491 s,
 within it.
+
+Releases 1.4 and 2.1 replace the stages of 1.1 to 1.3.1 in CI. It now
+runs the sign-off command's function groups on 1.4 (mutants 536 s in the
+run of 7eef2aa) and the design and bench groups on 2.1, the unit benches
+with the engine at one to six lanes on the mended sequencer, the clock-gate
+and reset checks on both lines' RTL, the three sequencer runs on both lines
+and on the unmended sequencer, and for each line the early check, the
+floorplan check, the flow through its final stage with the router and slack
+check and the proof of the final netlist (53 s and 50 s in that run). The
+run of 7eef2aa took 2,602 s with the recorded sign-off run beside it; it
+was not timed alone, so whether it meets the 30-minute aim is open.
+
