@@ -1,12 +1,68 @@
 Release notes
 =============
 
-``dpd_adapter`` is released in two lines. Releases 1.0 to 1.3 and 1.3.1 form
-the 1.175 GHz line (core clock 851 ps), in which every release after 1.0 is
-made on the routed layout of the one before it. Release 2.0 is the 1.25 GHz
-grade (800 ps), laid out anew from release 1.1's RTL. The figures of 1.0 to
-1.3 are compared in the last section, `Figures of releases 1.0 to 1.3`_, and
-those of 2.0 are in its own section.
+``dpd_adapter`` is released in two lines. Releases 1.0 to 1.3, 1.3.1 and
+1.4 form the 1.175 GHz line (core clock 851 ps), in which releases 1.1 to
+1.3 were made on the routed layout of the one before them and 1.4 is laid
+out anew. Releases 2.0 and 2.1 are the 1.25 GHz grade (800 ps), each laid
+out anew from release 1.1's RTL. The figures of 1.0 to 1.3 are compared in
+the last section, `Figures of releases 1.0 to 1.3`_, and those of the other
+releases are in their own sections.
+
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 and 2.1 mend three faults of the sequencer that releases 1.1
+to 1.3.1 and 2.0 share: with the other band silent a band updated every
+659 cycles at two lanes, over the bound of 644; a core reset that ended
+while the ring node divided for a ``LAMBDA`` write let the first block be
+decided with floor 1; and one ``INIT`` could run the init walk twice. One
+RTL patch, ``relayout/rtl.patch``, mends them in both lines: step 6 alone
+waits for the band's last coefficient set to leave the port, the silent
+flags use the floor in force at the block's first request, and a control
+word that arrives with the take of an ``INIT`` leaves the command
+consumed. Each fault has a case in the bench of both lines, inside an
+existing run, and each case fails on the unmended sequencer
+(``make r14-bench-faults``, ``make r21-bench-faults``).
+
+Both lines are laid out again rather than changed by ECO. Release 1.4 is
+release 1.3's RTL with the patch, laid out at 851 ps with 1.0's flow and
+settings (``relayout/``, ``build/r14/``); release 2.1 is release 1.1's RTL
+with the patch, laid out at 800 ps with the grade's flow (``grade/1250/``,
+``build/g1250/``). Both read 1.0's floorplan, so the outline, pins, macros,
+straps and abstract are unchanged, and every mask is new. Neither has
+spare cells. The stages, proofs and checks of releases 1.1 to 1.3.1 stay
+under ``eco/`` with their targets, and ``make signoff`` and CI no longer run
+them; they ran last in ``make signoff`` at commit 6f73a7a. The patches of
+1.1 and 1.3 are still applied, to 1.4's and 2.1's copies. Release 2.0
+builds from commit 6f73a7a. The run record is "Releases 1.4 and 2.1: the
+sequencer mended and both lines laid out again", and
+``runs/layout_1.4.png`` is 1.4's routed layout.
+
+In the recorded run (``make signoff SIGNOFF_FLAGS=--record`` on commit
+2daadbe, ``build/`` empty) the sign-off gave SIGNOFF PASS for 1.4 (27
+checks, 3,948 s, 25.7 GB) and for 2.1 (27 checks, 3,419 s, 27.6 GB), with
+lock, frozen, antenna, rebuilt, levels, faults and record not applicable,
+and every own check of each passed. 2.1's part was started by hand in the
+same build beside 1.4's own checks, with the same commands. Figures of
+1.4: setup +20.7 ps at SS, hold +5.3 ps at FF, shift +412.8/+5.3 ps, equiv
+19,829 of 19,829 registers, clock slew 31.0 ps, IR 1.65% (VDD) and 1.04%
+(VSS), 142.21 mW, idle 8.8% and quarter rate 29.4% of full load, 98,172
+placed cells, SLVT 17.9%. Figures of 2.1: setup +14.7 ps, hold +4.4 ps,
+shift +353.0/+4.4 ps, equiv 19,827 of 19,827, clock slew 38.1 ps, IR 1.90%
+and 1.08%, 147.82 mW, idle 8.9% and quarter rate 29.8%, 102,602 placed
+cells, SLVT 18.4%. The update interval is 617 cycles in both, with both
+bands active and with one band silent. Mutants: 26 of 30 and 16 of 20, the
+same eight survivors as before.
+
+Open items of 1.4 and 2.1: no spare cells, so a later metal-only change
+needs spare cells placed first; the release bars (``--release``) were not
+run; the ``INIT`` collision case starts from a figure that holds at two
+lanes only and finds the colliding cycle by a search at the ports; STATUS
+bit 6 reads 0 while an ``INIT`` waits behind a requested sample (stated in
+the interface notes); global-route overflow of 164 (1.4) and 132 (2.1)
+gcell edges before detailed routing; CI took 2,602 s with the recorded run
+beside it and was not timed alone.
 
 Release 1.3.1
 -------------

@@ -361,3 +361,68 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,599
      - ``release_131.rst``
+   * - release 1.4, first form of the mend (engine state), development
+       build
+     - 375d7ab
+     - final stage; the grade's first form failed its floorplan check
+       (67.15% start utilization, +1.67% area)
+     - +26.98 (flow)
+     - 0
+     - -0.09 (FF, grade's fast view)
+     -
+     - 0 router
+     - 20,651 (grade's synthesis, with macros)
+     - ``release_14_21.rst``
+   * - release 1.4, development build
+     - 3cacf70
+     - final stage; floorplan check PASS at 66.43%
+     - +11.30 (flow)
+     - 0
+     - +5.97 (FF, flow)
+     - 164 gcell edges
+     - 0 router
+     - 16,447
+     - ``release_14_21.rst``
+   * - release 2.1, development build
+     - 3cacf70
+     - final stage; floorplan check PASS at 66.94%, +1.44% area
+     - +11.43 (flow)
+     - 0
+     - +3.85 (FF, flow); -1.04 at the routed stage
+     - 132 gcell edges
+     - 0 router
+     - 13,277 (synthesis, standard cells)
+     - ``release_14_21.rst``
+   * - release 1.4, trial sign-off (development build)
+     - 76d4f18's inputs
+     - 28 passed, record failed (no row for the new configuration);
+       4,175 s
+     - +20.7
+     - 0
+     - +5.3 (FF)
+     -
+     - 0 router, 0 judged in the deck
+     - 16,447
+     - ``release_14_21.rst``
+   * - release 2.1, timing trial (``--only slack,electrical,corners``)
+     - 76d4f18's inputs
+     - PARTIAL, 3 passed
+     - +14.7
+     - 0
+     - +4.4 (FF)
+     -
+     -
+     -
+     - ``release_14_21.rst``
+   * - releases 1.4 and 2.1, recorded run (``make signoff``, build
+       empty; 2.1's part started by hand in the same build)
+     - 2daadbe
+     - 1.4 SIGNOFF PASS, 27 checks, 3,948 s, 25.7 GB; 2.1 SIGNOFF PASS, 27
+       checks, 3,419 s, 27.6 GB; every own check of both passed
+     - +20.7 (1.4), +14.7 (2.1)
+     - 0
+     - +5.3, +4.4 (FF)
+     - 164, 132 gcell edges
+     - 0 router, 0 judged in the deck
+     - 16,447 (1.4), 16,854 (2.1)
+     - ``release_14_21.rst``

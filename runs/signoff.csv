@@ -20,6 +20,27 @@ dpd_adapter,synth_cells,80177
 dpd_adapter,timed_endpoints,87449
 dpd_adapter,update_cycles_over_bound,-27
 dpd_adapter,wire_length_um,629631
+dpd_adapter_1175,bench_lanes,2
+dpd_adapter_1175,bench_quarter_cycles,2576
+dpd_adapter_1175,bench_quarter_train_from_ns,5776
+dpd_adapter_1175,bench_quarter_train_to_ns,30485
+dpd_adapter_1175,bench_train_from_ns,5566
+dpd_adapter_1175,bench_train_to_ns,30839
+dpd_adapter_1175,bench_update_cycles,617
+dpd_adapter_1175,cell_area_um2,16446.9
+dpd_adapter_1175,core_area_um2,33310.6
+dpd_adapter_1175,die_area_um2,35006.6
+dpd_adapter_1175,excepted_endpoints,1502
+dpd_adapter_1175,exceptions,14
+dpd_adapter_1175,hold_slack_ns,0.005284
+dpd_adapter_1175,max_delays_ns,0.851
+dpd_adapter_1175,period_ns,0.851
+dpd_adapter_1175,power_mw,142.212
+dpd_adapter_1175,setup_slack_ns,0.020742
+dpd_adapter_1175,synth_cells,81709
+dpd_adapter_1175,timed_endpoints,87799
+dpd_adapter_1175,update_cycles_over_bound,-27
+dpd_adapter_1175,wire_length_um,623803
 dpd_adapter_1250,bench_lanes,2
 dpd_adapter_1250,bench_quarter_cycles,2576
 dpd_adapter_1250,bench_quarter_train_from_ns,5776
@@ -27,20 +48,20 @@ dpd_adapter_1250,bench_quarter_train_to_ns,28999
 dpd_adapter_1250,bench_train_from_ns,5566
 dpd_adapter_1250,bench_train_to_ns,29320
 dpd_adapter_1250,bench_update_cycles,617
-dpd_adapter_1250,cell_area_um2,16644.6
+dpd_adapter_1250,cell_area_um2,16854.5
 dpd_adapter_1250,core_area_um2,33310.6
 dpd_adapter_1250,die_area_um2,35006.6
 dpd_adapter_1250,excepted_endpoints,1502
 dpd_adapter_1250,exceptions,14
-dpd_adapter_1250,hold_slack_ns,0.003127
+dpd_adapter_1250,hold_slack_ns,0.004423
 dpd_adapter_1250,max_delays_ns,0.8
 dpd_adapter_1250,period_ns,0.8
-dpd_adapter_1250,power_mw,147.535
-dpd_adapter_1250,setup_slack_ns,0.007769
-dpd_adapter_1250,synth_cells,83307
-dpd_adapter_1250,timed_endpoints,87861
+dpd_adapter_1250,power_mw,147.816
+dpd_adapter_1250,setup_slack_ns,0.014701
+dpd_adapter_1250,synth_cells,83673
+dpd_adapter_1250,timed_endpoints,87791
 dpd_adapter_1250,update_cycles_over_bound,-27
-dpd_adapter_1250,wire_length_um,626550
+dpd_adapter_1250,wire_length_um,628947
 dpd_adapter_eco1,bench_lanes,2
 dpd_adapter_eco1,bench_quarter_cycles,2576
 dpd_adapter_eco1,bench_quarter_train_from_ns,5776

@@ -5,76 +5,89 @@ of a radio unit. It forms a 24-term CORDIC basis from PA input and
 observed output of two bands and trains each band's coefficients by
 recursive least squares in fixed point, bit-exact against a Python model.
 The block is one flat level, `dpd_adapter`, on ASAP7, in the 1.175 GHz line
-(releases 1.0 to 1.3.1, 851 ps) and the 1.25 GHz grade (release 2.0,
+(releases 1.0 to 1.4, 851 ps) and the 1.25 GHz grade (releases 2.0 and 2.1,
 800 ps). The release notes in `doc/` tell each release's changes, runs and
 figures.
 
-![Routed layout](runs/layout_1.3.1.png)
+![Routed layout](runs/layout_1.4.png)
 
-The routed layout of release 1.3.1, which is 1.3's (`make picture` on the
-final DEF, SHA-256 f94509027177f54c, at commit 0d6c8a1), with the capture
-SRAMs at the west and the matrix banks along the long edges.
+The routed layout of release 1.4 (`make picture` on its final DEF, SHA-256
+4602d8d399817d24, the same in the recorded run of commit 2daadbe and in the development build), with the capture SRAMs at the west and the matrix
+banks along the long edges.
 
 ## Targets
 
-| Target | Limit | Release 1.3.1 (`dpd_adapter_eco2`) | Release 2.0 (`dpd_adapter_1250`) |
+| Target | Limit | Release 1.4 (`dpd_adapter_1175`) | Release 2.1 (`dpd_adapter_1250`) |
 |---|---|---|---|
-| Figures from | | recorded run of make signoff on commit f32965f (111 of 115 sign-off figures equal to 1.3's) | recorded run on commit c8f919e, released as 3af0f23; the same rows from the recorded run of make signoff on f32965f |
-| Sign-off equiv, registers proved | all | 19,845 of 19,845 (644 s) | 19,843 of 19,843 (256 s, same run) |
-| Setup, func at SS | 851 ps (2.0: 800 ps) | +27.3 ps | +7.8 ps |
-| Hold, func at FF | no violation | +6.1 ps | +3.1 ps |
-| Shift mode, setup and hold | no violation | +394.8 ps, +6.1 ps | +355.3 ps, +3.1 ps |
-| Update interval | at most 644 cycles | 617 | 617 |
-| Die | at most 35,007 um2 | 1.2's, LEF equal | 1.1's, LEF equal |
-| Start utilization | 66% (2.0: at most 67%) | 1.0's placement kept | 66.88% |
-| Placed cells | about 85,000 | 99,533 (18 spare cells used) | 100,663 |
-| Frozen check against 1.2 | 0 cells changed, at most 88 nets rerouted | 0 changed, 47 rerouted | (new layout) |
+| Figures from | | recorded run of make signoff on commit 2daadbe | the same run, its part started by hand beside 1.4's own checks |
+| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks |
+| Sign-off equiv, registers proved | all | 19,829 of 19,829 | 19,827 of 19,827 |
+| Setup, func at SS | 851 ps (2.1: 800 ps) | +20.7 ps | +14.7 ps |
+| Hold, func at FF | no violation | +5.3 ps | +4.4 ps |
+| Shift mode, setup and hold | no violation | +412.8 ps, +5.3 ps | +353.0 ps, +4.4 ps |
+| Update interval, both bands | at most 644 cycles | 617 | 617 |
+| Update interval, one band silent | at most 644 cycles | 617 | 617 |
+| Die | at most 35,007 um2 | 35,007 um2, LEF equal to 1.0's | 35,007 um2, LEF equal to 1.4's |
+| Start utilization | 66% (2.1: at most 67%) | 66.43% | 66.94% |
+| Placed cells | about 85,000 | 98,172 | 102,602 |
 | Router markers | none | 0 | 0 |
 | DRC | stock rules only | 0 judged markers | 0 judged markers |
-| SLVT share | at most 32% | 18.1% | 20.4% |
+| SLVT share | at most 32% | 17.9% | 18.4% |
 | Gated flops | at least 90% | 99.3% | 99.3% |
-| Clock slew, typical | at most 60 ps | 31.2 ps | 23.0 ps |
-| Static IR drop | 3% per rail | VDD 1.64%, VSS 1.06% | VDD 2.15%, VSS 1.08% |
-| Idle / full load | at most 15% | 8.7% | 9.0% |
-| Quarter rate / full load | at most 40% | 29.1% | 29.7% |
+| Clock slew, typical | at most 60 ps | 31.0 ps | 38.1 ps |
+| Static IR drop | 3% per rail | VDD 1.65%, VSS 1.04% | VDD 1.90%, VSS 1.08% |
+| Idle / full load | at most 15% | 8.8% | 8.9% |
+| Quarter rate / full load | at most 40% | 29.4% | 29.8% |
 
 SRAM figures are estimates from typical views.
 
 ## Status
 
-Signed off under the release bars: 1.0 (commit 2c789ca), 1.1 (8854d58),
-1.2 (0d593c8), 2.0 (3af0f23) and 1.3.1 (e7d3e49). Release 1.3 (84529c1)
-was not signed off, since its sign-off left 146 multiplier product
-registers undecided against a flat resynthesis of the patched RTL. Release
-1.3.1 is 1.3's layout and masks, signed off against a reference that keeps
-1.0's synthesis for the unchanged modules and takes the patched RTL's
-synthesis for the changed ones (release notes, "Release 1.3.1").
-`signoff/pending` is empty.
+Releases 1.4 (1.175 GHz line) and 2.1 (1.25 GHz grade) are the current
+releases, and both are signed off. They mend three faults of the sequencer
+that every earlier release has: a band whose other band is silent updated
+every 659 cycles at two lanes, over the bound of 644; the first block after
+a core reset whose control resend came late was decided with floor 1; and
+one `INIT` could run the init walk twice. Each fault has a bench case that
+fails on the unmended sequencer. Both lines are laid out again with one RTL
+patch (`relayout/rtl.patch`), keep 1.0's outline, pins and abstract, and
+have new masks.
+
+In the recorded run of `make signoff` on commit 2daadbe, with `build/`
+empty, the sign-off gave SIGNOFF PASS for each release (27 checks; lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable, lock
+because the clean checkout has no locked copies beside it) and every own
+check of each passed. To save time, 2.1's part was started by hand in the
+same build beside 1.4's own checks (run record "Releases 1.4 and 2.1").
+The release bars (`--release`) were not run on 1.4 or 2.1. Later commits
+change CI's composition, two make prerequisites, documents and records, and
+no design, constraint or layout input. `signoff/pending` is empty.
+
+Earlier releases signed off under the release bars: 1.0 (commit 2c789ca),
+1.1 (8854d58), 1.2 (0d593c8), 2.0 (3af0f23) and 1.3.1 (e7d3e49); release 1.3
+(84529c1) was not signed off. Their stages, proofs and checks stay in `eco/`
+with their targets, and neither `make signoff` nor CI runs them any longer;
+they ran last in `make signoff` at commit 6f73a7a, where release 2.0 also
+builds.
 
 Closed for the base design: specification, model, RTL, bench, coverage,
 constraints, layout, views, equivalence, reset, scan and power checks.
 
 Open items (in full in the release notes):
 
-* 1.3.1: the wrong-side reference fails its proof with no answer and a
-  diagnosis in the ring node, not with a counterexample. CI takes 2,003 s,
-  over its 30-minute aim, for a cause not traced.
-* 1.3: equiv was open (closed by 1.3.1). The proof pairs the two used
-  spare flops only through a name map. Whether a drc window covers the
-  changed wires was not determined. 1.1's NOR2 cells `eco1_skipped8` and
-  `eco1_skipped9` remain unused. A first read of 0 after a ring reset alone
-  was not seen.
-* 1.2: 71 spare groups clocked behind functional gates, 33 boxes over
-  nominal (farthest site 26.3 um), the floorplan check's ties and clock
-  pin, hold 0.7 ps under 1.1's.
-* 1.1: the clock-gate mutant cases not rerun on the patched RTL, four RTL
-  assertions firing in two-state runs, a ring read of 0 seen only after
-  core resets.
-* 2.0: capture gates about 215 ps ahead of the port registers' clock, and
-  sign-off peaks at 28 to 32 GB, so the releases run in turn.
+* 1.4 and 2.1: no spare cells, so a later metal-only change needs spare
+  cells placed first. The `INIT` collision case starts from a figure that
+  holds at two lanes only and finds the colliding cycle by a search at the
+  ports. STATUS bit 6 reads 0 while an `INIT` waits behind a requested
+  sample (interface notes).
+* CI took 2,602 s on a fresh clone with the recorded sign-off run beside
+  it, over the 30-minute aim (runs/ci.rst).
 * Every release: eight surviving mutants, rtl compare points on random
-  cycles, DRC on samples, SRAM estimates, global route overflow, and the
-  timing views' clock-to-output derates.
+  cycles, DRC on samples, SRAM estimates, global-route overflow (164 gcell
+  edges in 1.4, 132 in 2.1, before detailed routing), and the timing views'
+  clock-to-output derates.
+* Earlier releases: the items of 1.1 to 1.3.1 and 2.0 in the release notes
+  stay as they were.
 
 ## Building and testing
 
@@ -83,25 +96,25 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the model checks, the sign-off command's lock, design, bench,
-coverage and mutant groups, the unit benches, the clock-gate, reset and
-scan checks, and 1.0's flow through routing with its checks and proof, then
-each later release's stages with their checks (`eco1-ci`, `spare-ci`,
-`eco2-ci`, `g1250-ci`), 1.3.1's with the assembled reference. The
-reference's proof and 1.0's early check run in `make signoff`, and 1.1's
-bench and the proofs of 1.1 and 1.2 in those releases' own sign-off
-targets. CI took 2,003 s alone on a fresh clone of 7051dd8, over the
-30-minute aim (runs/ci.rst). `CORE_PERIOD` (default 851) sets the core period in ps, `THREADS`
-(default 4) every tool's threads.
+coverage and mutant groups on release 1.4 and its design and bench groups on
+release 2.1, the unit benches, the clock-gate and reset checks on both
+lines' RTL, the sequencer cases on both lines and against the unmended
+sequencer, and for each line the early constraint check and the floorplan
+check on the placed design, the flow through its own timing ECO and final
+stage with the router and slack check, and the proof of the final netlist.
+`make signoff` runs the rest of each release's checks.
 
 | Target | What it does |
 |---|---|
-| `model`, `bench`, `unit`, `gate-check`, `xcheck`, `scan-check` | model, testbench, unit benches, clock-gate, reset and scan checks |
-| `views`, `check-views`, `pin-map` | 1.0's layout, hand-off views and their checks |
-| `eco1-*`, `spare-*`, `eco2-*`, `g1250-*` | stages, benches, proofs and own checks of 1.1, 1.2, 1.3 and 1.3.1, and 2.0 (release notes) |
-| `eco2-reference`, `eco2-reference-equivalence`, `eco2-reference-fault` | 1.3.1's assembled reference, its proof, its wrong-side fault |
-| `signoff` | every layout from a clean checkout, 1.0 to 1.2 held to their released DEF and GDS (`release-layouts`), 1.0's early check, then 1.3.1 and 2.0 signed off with all their own checks; `SIGNOFF_FLAGS=--record` records them |
-| `signoff-1.0`, `signoff-1.1`, `spare-signoff` | 1.0's, 1.1's and 1.2's sign-offs, which `make signoff` names when a layout differs |
-| `signoff-1.3.1`, `signoff-1175`, `eco2-signoff`, `g1250-signoff` | the 1.175 GHz line alone; 1.0 to 1.3.1 signed off in turn; 1.3.1's part; 2.0's part |
+| `model`, `bench`, `unit`, `gate-check`, `xcheck`, `scan-check` | model, 1.0's testbench, unit benches, clock-gate, reset and scan checks |
+| `r14-*`, `g1250-*`, `r21-*` | stages, benches, proofs and own checks of releases 1.4 and 2.1 (`relayout/`, `grade/1250/`) |
+| `r14-bench-faults`, `r21-bench-faults` | each sequencer case against the unmended sequencer |
+| `signoff` | release 1.0's layout, then releases 1.4 and 2.1 from a clean checkout, each signed off with all its own checks; `SIGNOFF_FLAGS=--record` records them |
+| `r14-signoff`, `g1250-signoff` | release 1.4's part; release 2.1's part |
+| `signoff-1.0`, `signoff-1.1`, `spare-signoff`, `signoff-1.3.1`, `signoff-1175`, `eco1-*`, `spare-*`, `eco2-*` | releases 1.0 to 1.3.1 (release notes); neither make signoff nor CI runs them |
+
+`CORE_PERIOD` (default 851) sets the core period in ps, `THREADS` (default
+4) every tool's threads.
 
 ## Tools
 
@@ -116,9 +129,10 @@ NumPy (model).
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `macros/`, `model/` | SystemVerilog, SRAM models, reference model |
+| `rtl/`, `macros/`, `model/` | release 1.0's SystemVerilog, SRAM models, reference model |
 | `tb/`, `tests/` | testbench; vectors, unit benches, reset and scan checks |
 | `constraints/`, `flow/` | SDC by mode; layout scripts by stage |
-| `eco/`, `grade/` | releases 1.1 (`eco1/`), 1.2 (`spare/`), 1.3 (`eco2/`); 2.0 (`1250/`) |
+| `relayout/`, `grade/` | releases 1.4 and 2.1: the sequencer patch, bench patches, 1.4's targets and checks; the 1.25 GHz grade's settings and checks |
+| `eco/` | patches of releases 1.1 (`eco1/`) and 1.3 (`eco2/`), which 1.4 and 2.1 apply, and the stages of 1.1 to 1.3.1 |
 | `scripts/`, `signoff/` | own checks; sign-off configurations, limits, pending list |
 | `doc/`, `runs/` | specification, notes, release notes; run records, pictures |
