@@ -172,7 +172,7 @@ netlist reset check and its fault, cells (SLVT 17.9%, gated flops 99.3%),
 power ratios (idle 8.8%, quarter rate 29.4%), flow reports, pin map and the
 view checks against 1.0's LEF with their faults.
 
-To finish within the session, 2.1's part did not wait for 1.4's own checks.
+To save time, 2.1's part did not wait for 1.4's own checks.
 The shell of ``make signoff`` that would have started it was stopped while
 1.4's checks ran (1.4's part ran on to its end), and ``make g1250-signoff``
 was started by hand in the same build with the same flags, wrapped in the
