@@ -12,7 +12,8 @@ figures.
 ![Routed layout](runs/layout_1.4.png)
 
 The routed layout of release 1.4 (`make picture` on its final DEF, SHA-256
-4602d8d399817d24, the same in the recorded run of commit 2daadbe and in the development build), with the capture SRAMs at the west and the matrix
+4602d8d399817d24, the same in the recorded run of commit 2daadbe and in
+the development build), with the capture SRAMs at the west and the matrix
 banks along the long edges.
 
 ## Targets
