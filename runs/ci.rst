@@ -117,6 +117,10 @@ The row marked "CI's own run" is CI's report of a submission.
      - pass
      - fresh clone, empty home, the recorded sign-off run of 2daadbe
        beside it (eight jobs each, on 15 cores)
+   * - 1293821 (records after 45573e3)
+     - 2,110 s (35.2 min)
+     - pass
+     - fresh clone, empty home, nothing else running
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:
@@ -220,6 +224,8 @@ and reset checks on both lines' RTL, the three sequencer runs on both lines
 and on the unmended sequencer, and for each line the early check, the
 floorplan check, the flow through its final stage with the router and slack
 check and the proof of the final netlist (53 s and 50 s in that run). The
-run of 7eef2aa took 2,602 s with the recorded sign-off run beside it; it
-was not timed alone, so whether it meets the 30-minute aim is open.
+run of 7eef2aa took 2,602 s with the recorded sign-off run beside it, and
+that of 1293821 took 2,110 s alone, over the 30-minute aim. The two early
+checks and the two flows through their final stage take about 20 minutes
+of it (from the log's order), and the mutants 473 s.
 

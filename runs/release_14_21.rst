@@ -264,6 +264,6 @@ runs, not from their recorded runs. Commits after 2daadbe change CI's
 composition (45573e3), two make prerequisites (b0db985), documents and
 records; no design, constraint or layout input.
 
-Not run: the release bars (``--release``) on 1.4 and 2.1; CI alone on the
-machine (runs/ci.rst).
+Not run: the release bars (``--release``) on 1.4 and 2.1. CI passed alone
+in 2,110 s, over its 30-minute aim (runs/ci.rst).
 
