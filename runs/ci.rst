@@ -225,7 +225,8 @@ and on the unmended sequencer, and for each line the early check, the
 floorplan check, the flow through its final stage with the router and slack
 check and the proof of the final netlist (53 s and 50 s in that run). The
 run of 7eef2aa took 2,602 s with the recorded sign-off run beside it, and
-that of 1293821 took 2,110 s alone, over the 30-minute aim. The two early
-checks and the two flows through their final stage take about 20 minutes
-of it (from the log's order), and the mutants 473 s.
+that of 1293821 took 2,110 s alone, over the 30-minute aim. Its last
+14 minutes or so were the two lines' early checks, flows through the final
+stage and proofs (read off the wall clock while it ran), and the mutants
+took 473 s.
 
