@@ -144,6 +144,11 @@ development build and in the recorded run's empty build (SHA-256
 Sign-off
 --------
 
+The sign-off of the two releases is the later run of ``make signoff`` on
+commit 9ad2235, from start to end with the lock check (run record "Sign-off
+of releases 1.4 and 2.1: make signoff on commit 9ad2235"). This section
+records the earlier runs on the way, whose figures that run repeats.
+
 A trial sign-off of 1.4 on the development build passed 28 checks and
 failed only ``record``, since ``runs/signoff.csv`` had no row for the new
 configuration yet (4,175 s). A timing trial of 2.1 (``--only

@@ -426,3 +426,15 @@ in ``func`` mode unless the stage says otherwise.
      - 0 router, 0 judged in the deck
      - 16,447 (1.4), 16,854 (2.1)
      - ``release_14_21.rst``
+   * - releases 1.4 and 2.1, sign-off run (``make signoff``, build empty,
+       start to end, lock check run)
+     - 9ad2235
+     - 1.4 SIGNOFF PASS, 28 checks, 3,807 s, 27.8 GB; 2.1 SIGNOFF PASS, 28
+       checks, 3,801 s, 27.7 GB; every own check of both passed; 12,551 s in all
+     - +20.7 (1.4), +14.7 (2.1)
+     - 0
+     - +5.3, +4.4 (FF)
+     - 164, 132 gcell edges
+     - 0 router, 0 judged in the deck
+     - 16,447 (1.4), 16,854 (2.1)
+     - ``signoff_14_21.rst``
