@@ -39,12 +39,13 @@ builds from commit 6f73a7a. The run record is "Releases 1.4 and 2.1: the
 sequencer mended and both lines laid out again", and
 ``runs/layout_1.4.png`` is 1.4's routed layout.
 
-In the recorded run (``make signoff SIGNOFF_FLAGS=--record`` on commit
-2daadbe, ``build/`` empty) the sign-off gave SIGNOFF PASS for 1.4 (27
-checks, 3,948 s, 25.7 GB) and for 2.1 (27 checks, 3,419 s, 27.6 GB), with
-lock, frozen, antenna, rebuilt, levels, faults and record not applicable,
-and every own check of each passed. 2.1's part was started by hand in the
-same build beside 1.4's own checks, with the same commands. Figures of
+One run of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 9ad2235, ``build/`` empty, ran from start to end, the two releases
+in turn, and gave SIGNOFF PASS for 1.4 (28 checks, 3,807 s, 27.8 GB) and
+for 2.1 (28 checks, 3,801 s, 27.7 GB), the lock check among them, with
+frozen, antenna, rebuilt, levels, faults and record not applicable, and
+every own check of each passed (run record "Sign-off of releases 1.4 and
+2.1: make signoff on commit 9ad2235"). Figures of
 1.4: setup +20.7 ps at SS, hold +5.3 ps at FF, shift +412.8/+5.3 ps, equiv
 19,829 of 19,829 registers, clock slew 31.0 ps, IR 1.65% (VDD) and 1.04%
 (VSS), 142.21 mW, idle 8.8% and quarter rate 29.4% of full load, 98,172

@@ -12,7 +12,7 @@ figures.
 ![Routed layout](runs/layout_1.4.png)
 
 The routed layout of release 1.4 (`make picture` on its final DEF, SHA-256
-4602d8d399817d24, the same in the recorded run of commit 2daadbe and in
+4602d8d399817d24, the same in the sign-off run of commit 9ad2235 and in
 the development build), with the capture SRAMs at the west and the matrix
 banks along the long edges.
 
@@ -20,8 +20,8 @@ banks along the long edges.
 
 | Target | Limit | Release 1.4 (`dpd_adapter_1175`) | Release 2.1 (`dpd_adapter_1250`) |
 |---|---|---|---|
-| Figures from | | recorded run of make signoff on commit 2daadbe | the same run, its part started by hand beside 1.4's own checks |
-| Sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 27 checks |
+| Figures from | | run of make signoff on commit 9ad2235 | the same run |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks |
 | Sign-off equiv, registers proved | all | 19,829 of 19,829 | 19,827 of 19,827 |
 | Setup, func at SS | 851 ps (2.1: 800 ps) | +20.7 ps | +14.7 ps |
 | Hold, func at FF | no violation | +5.3 ps | +4.4 ps |
@@ -54,15 +54,15 @@ fails on the unmended sequencer. Both lines are laid out again with one RTL
 patch (`relayout/rtl.patch`), keep 1.0's outline, pins and abstract, and
 have new masks.
 
-In the recorded run of `make signoff` on commit 2daadbe, with `build/`
-empty, the sign-off gave SIGNOFF PASS for each release (27 checks; lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable, lock
-because the clean checkout has no locked copies beside it) and every own
-check of each passed. To save time, 2.1's part was started by hand in the
-same build beside 1.4's own checks (run record "Releases 1.4 and 2.1").
-The release bars (`--release`) were not run on 1.4 or 2.1. Later commits
-change CI's composition, two make prerequisites, documents and records, and
-no design, constraint or layout input. `signoff/pending` is empty.
+One run of `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 9ad2235, with `build/` empty, ran from start to end and gave SIGNOFF
+PASS for each release (28 checks each, the lock check among them; frozen,
+antenna, rebuilt, levels, faults and record not applicable), and every own
+check of each passed (run record "Sign-off of releases 1.4 and 2.1: make
+signoff on commit 9ad2235"). It ran the two releases in turn, one sign-off
+command at a time. The release bars (`--release`) were not run on 1.4 or
+2.1. Later commits change documents and records only. `signoff/pending`
+is empty.
 
 Earlier releases signed off under the release bars: 1.0 (commit 2c789ca),
 1.1 (8854d58), 1.2 (0d593c8), 2.0 (3af0f23) and 1.3.1 (e7d3e49); release 1.3
