@@ -62,8 +62,8 @@ run; the ``INIT`` collision case starts from a figure that holds at two
 lanes only and finds the colliding cycle by a search at the ports; STATUS
 bit 6 reads 0 while an ``INIT`` waits behind a requested sample (stated in
 the interface notes); global-route overflow of 164 (1.4) and 132 (2.1)
-gcell edges before detailed routing; CI took 2,110 s alone, over its
-30-minute aim.
+gcell edges before detailed routing; CI took 2,497 s alone on a fresh
+clone of d7a7f55, over its 30-minute aim.
 
 Release 1.3.1
 -------------

@@ -121,6 +121,15 @@ The row marked "CI's own run" is CI's report of a submission.
      - 2,110 s (35.2 min)
      - pass
      - fresh clone, empty home, nothing else running
+   * - 9ad2235 (CI's own run)
+     - 2,182 s (36.4 min)
+     - pass
+     - CI's report of the submission of releases 1.4 and 2.1
+   * - d7a7f55 (records and documents after 9ad2235)
+     - 2,497 s (41.6 min)
+     - pass
+     - fresh clone, empty home, nothing else running; the rise over
+       1293821's 2,110 s, with the same steps, was not traced
 
 The aim is 30 minutes, so the steps still run one after another. The
 longest parts of the run of 9d37913, from its log:

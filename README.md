@@ -81,7 +81,7 @@ Open items (in full in the release notes):
   holds at two lanes only and finds the colliding cycle by a search at the
   ports. STATUS bit 6 reads 0 while an `INIT` waits behind a requested
   sample (interface notes).
-* CI took 2,110 s alone on a fresh clone of 1293821, over the 30-minute
+* CI took 2,497 s alone on a fresh clone of d7a7f55, over the 30-minute
   aim (runs/ci.rst).
 * Every release: eight surviving mutants, rtl compare points on random
   cycles, DRC on samples, SRAM estimates, global-route overflow (164 gcell
